@@ -14,10 +14,11 @@ LOGS := $(BUILD)/logs/ihp-sg13g2/h2dp/base
 OPENROAD ?= openroad
 PYTHON ?= python3
 
-# ORFS on eight pinned cores, so that a run repeats exactly; a second run
-# beside it takes other cores and its own BUILD
-FLOW_CORES ?= 0-7
-FLOW_THREADS ?= 8
+# ORFS on twelve pinned cores, so that a run repeats exactly (runs 1 to 8
+# had eight); the gate checks take core 14, and a second run beside it
+# takes other cores and its own BUILD
+FLOW_CORES ?= 0-11
+FLOW_THREADS ?= 12
 ORFS = taskset -c $(FLOW_CORES) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PROJECT)/flow/config.mk PROJECT_DIR=$(PROJECT) \
   WORK_HOME=$(PROJECT)/$(BUILD) NUM_CORES=$(FLOW_THREADS) FLOORPLAN_MK=$(PROJECT)/$(BUILD)/floorplan.mk
@@ -80,7 +81,8 @@ cts: place
 	ODB=$(CTS_DIR)/4_cts.odb CLOCK_TREE_BUILT=1 $(STA) scripts/report_timing.tcl \
 	  > $(CTS_DIR)/timing.txt
 	grep -E "^(cells|utilization|corner)" $(CTS_DIR)/timing.txt
-	scripts/known_miss.sh clock_tree_cts $(MAKE) check-clock CLOCK_ODB=$(CTS_DIR)/4_cts.odb CLOCK_DIR=$(CTS_DIR)
+	$(MAKE) check-clock CLOCK_ODB=$(CTS_DIR)/4_cts.odb CLOCK_DIR=$(CTS_DIR); \
+	  echo $$? > $(CTS_DIR)/check_clock.status
 
 CLOCK_ODB ?= $(BUILD)/final/6_final.odb
 CLOCK_DIR ?= $(BUILD)/final
@@ -114,17 +116,18 @@ FINAL_DIR := $(BUILD)/final
 route: grt
 	$(ORFS) route
 
-# Scripted ECO on the routed database, once for each new route. A failed
-# ECO writes no 5_route.odb, so the final stage then takes the routed one.
+# Scripted ECO on the routed database, once for each new route. A failed or
+# rejected ECO writes no 5_route.odb, so the final stage then takes the
+# routed one; its status is recorded and judged by the signoff target.
 ECO_DIR := $(BUILD)/eco
 eco: route
 	mkdir -p $(ECO_DIR)
 	if [ ! -f $(ECO_DIR)/done ] || [ $(RESULTS)/5_1_grt.odb -nt $(ECO_DIR)/done ]; then \
 	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb || exit 1; \
-	  scripts/known_miss.sh eco_stage $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
-	  status=$$?; grep -E "^(worst slack|eco:)" $(LOGS)/5_4_eco.log; \
-	  if [ $$status -eq 0 ]; then echo "eco stage attempted, see $(LOGS)/5_4_eco.log" > $(ECO_DIR)/done; fi; \
-	  exit $$status; \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
+	  echo $$? > $(ECO_DIR)/eco.status; \
+	  grep -E "^(worst slack|eco:|Error)" $(LOGS)/5_4_eco.log; \
+	  echo "eco stage run, status in eco.status, see $(LOGS)/5_4_eco.log" > $(ECO_DIR)/done; \
 	fi
 
 final: eco
@@ -175,18 +178,25 @@ ci-flow: synth
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-# The level from a clean checkout to GDS, the project's own checks on it, then
-# the sign-off run in both modes. Every check runs; listed misses pass through
-# known_miss.sh, and any other failure fails the target at the end.
+# The level from a clean checkout to GDS, the project's own checks on it, and
+# the sign-off run in both modes beside them. Every check runs; listed misses
+# pass through known_miss.sh, and any other failure fails the target at the end.
+SIGNOFF_LOG := build/signoff/h2dp.log
 signoff: final power-sources
+	mkdir -p build/signoff
 	status=0; \
+	signoff run signoff/h2dp.toml --out build/signoff/h2dp -j 8 $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & \
+	  signoff_pid=$$!; \
+	scripts/known_miss.sh clock_tree_cts scripts/recorded_status.sh $(CTS_DIR)/check_clock.status || status=1; \
+	scripts/known_miss.sh eco_stage scripts/recorded_status.sh $(ECO_DIR)/eco.status || status=1; \
 	scripts/known_miss.sh size $(MAKE) check-size || status=1; \
 	scripts/known_miss.sh scan_shift $(MAKE) scan-shift NETLIST=$(FINAL_DIR)/6_final.v || status=1; \
 	scripts/known_miss.sh xcheck $(MAKE) xcheck NETLIST=$(FINAL_DIR)/6_final.v || status=1; \
 	scripts/known_miss.sh clock_tree $(MAKE) check-clock CLOCK_ODB=$(FINAL_DIR)/6_final.odb CLOCK_DIR=$(FINAL_DIR) \
 	  || status=1; \
 	scripts/known_miss.sh floorplan $(MAKE) check-floorplan PLACED_ODB=$(FINAL_DIR)/6_final.odb || status=1; \
-	signoff run signoff/h2dp.toml --out build/signoff/h2dp -j 8 $(SIGNOFF_ARGS) || status=1; \
+	wait $$signoff_pid || status=1; \
+	cat $(SIGNOFF_LOG); \
 	exit $$status
 
 clean-flow:
@@ -218,6 +228,11 @@ test-checks:
 	! $(MAKE) --no-print-directory check-size SIZE_REPORT=tests/cases/size_unparsed.txt
 	! scripts/known_miss.sh floorplan true
 	! scripts/known_miss.sh unlisted_check false
+	! scripts/recorded_status.sh $(TESTS)/no_such.status
+	echo "exit 0" > $(TESTS)/unparsed.status
+	! scripts/recorded_status.sh $(TESTS)/unparsed.status
+	echo 1 > $(TESTS)/failed.status
+	! scripts/recorded_status.sh $(TESTS)/failed.status
 	@echo "test-checks: every check failed on its bad input"
 
 # Continuous integration: function checks, then the flow through global placement

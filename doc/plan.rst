@@ -233,7 +233,7 @@ Every SRAM signal pin is on Metal2 at the bottom edge of the macro, and the SRAM
      - MX, pins north
      -
 
-In the plan's core the SRAM block sat at x 560 to 1,986 um and y 290 to 1,038 um. In the measured core the spare width and height are shared out in the same proportions (560 to 474 um west to east, 290 to 182 um south to north), which puts the block at about x 788 to 2,213 um. The halo is 10 um on the pin edge, because the platform's 40 um halo would cover both channels. Strips 2.4 um wide along the sides, reaching past the pin-edge halo, and 2 um along the back keep every row cell's n-well at least 2 um from the SRAM's, which comes close to its corners (the kit's NW.b1 asks for 1.8 um of p-well between n-wells of different nets). The receive logic fills the west 540 um, the link datapath from ``link_steer`` to the output registers the east 450 um, ``link_rate``, ``link_msa`` and ``link_sdp`` the south band, and the configuration units the north-east corner below the configuration pins. Each SRAM output is captured by a flop within 50 um of its pin with no logic between. No signal is routed over an SRAM.
+In the plan's core the SRAM block sat at x 560 to 1,986 um and y 290 to 1,038 um. In the measured core the spare width and height are shared out in the same proportions (560 to 474 um west to east, 290 to 182 um south to north), which puts the block at about x 788 to 2,213 um. The halo is 10 um on the pin edge, because the platform's 40 um halo would cover both channels. Strips 2.4 um wide along the sides, reaching past the pin-edge halo and 6 um past the back edge, and 2 um along the back keep every row cell's n-well at least 2 um from the SRAM's, which comes close to its corners (the kit's NW.b1 asks for 1.8 um of p-well between n-wells of different nets). The receive logic fills the west 540 um, the link datapath from ``link_steer`` to the output registers the east 450 um, ``link_rate``, ``link_msa`` and ``link_sdp`` the south band, and the configuration units the north-east corner below the configuration pins. Each SRAM output is captured by a flop within 50 um of its pin with no logic between. No signal is routed over an SRAM.
 
 A channel at the column gap carries about 154 through-nets (write data, address and enables westward to the east column, captured read data eastward from the west column, both clocks, scan and reset). Metal3 and Metal5 give about 2 x 180 tracks in 90 um, so the channels are kept free of Metal5 power straps.
 

@@ -80,4 +80,4 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Detailed route
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-export NUM_CORES = 8
+export NUM_CORES = 12

@@ -9,12 +9,9 @@ load_design 5_route_pre_eco.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+source $::env(PROJECT_DIR)/flow/eco_procs.tcl
+
 # Where every cell stands, and what every net joins, before the ECO
-proc eco_pins {net} {
-  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
-  return [lsort $pins]
-}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -24,74 +21,12 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} { dict set joined [$net getName] [eco_pins $net] }
 }
 
-# Extracted parasitics, read back as a SPEF: the timer does not see the
-# extraction otherwise, and run 4's first ECO trial repaired against no
-# wires (setup +0.99 ns where sign-off read -1.601 ns). Extraction runs in a
-# session of its own on a saved database, because it rewrites every wire as
-# one ordered path tree: the detailed router read such trees as diagonal
-# segments (DRT-1010 on 54 nets of run 4), and putting the old wires back
-# afterwards left clock nets with a trunk rule that sign-off could only
-# partly extract (71 nets on run 7's copy). The cut resistances are those of
-# the technology LEF, which extraction does not take from the database.
-proc eco_extract {name odb} {
-  set spef $::env(RESULTS_DIR)/$name.spef
-  set script $::env(RESULTS_DIR)/$name.tcl
-  set handle [open $script w]
-  puts $handle "read_db $odb"
-  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    puts $handle "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
-  }
-  puts $handle "define_process_corner -ext_model_index 0 X"
-  puts $handle "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-  puts $handle "write_spef $spef"
-  close $handle
-  exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $script \
-    >& $::env(LOG_DIR)/$name.log
-
-  set unordered [eco_unordered_nets $spef]
-  if {[llength $unordered]} { return $unordered }
-  read_spef $spef
-  report_parasitic_annotation
-  report_worst_slack -max
-  report_worst_slack -min
-  return {}
+set before_eco [eco_extract 5_4_eco_before $::env(RESULTS_DIR)/5_route_pre_eco.odb]
+if {[llength [dict get $before_eco unordered]] || [llength [dict get $before_eco partial]]} {
+  error "eco: extraction of the routed block cannot order [dict get $before_eco unordered]\
+    and only partly reaches [dict get $before_eco partial]"
 }
-
-# Nets that extraction could not order (ODB-0395) come out of the SPEF with
-# no connections, which the timer rejects (STA-1670). Their names, by the
-# SPEF's name map.
-proc eco_unordered_nets {spef} {
-  set names [dict create]
-  set unordered {}
-  set handle [open $spef]
-  set section ""
-  set current ""
-  set pins 0
-  while {[gets $handle line] >= 0} {
-    if {[string match {\*NAME_MAP*} $line]} {
-      set section map
-      continue
-    }
-    if {$section eq "map" && [regexp {^(\*[0-9]+)\s+(\S+)} $line - key name]} {
-      dict set names $key $name
-      continue
-    }
-    if {[regexp {^\*D_NET\s+(\S+)} $line - key]} {
-      set section net
-      set current [expr {[dict exists $names $key] ? [dict get $names $key] : $key}]
-      set pins 0
-    } elseif {$section eq "net" && [regexp {^\*[PI]\s} $line]} {
-      incr pins
-    } elseif {$section eq "net" && [string match {\*CAP*} $line]} {
-      if {!$pins} { lappend unordered $current }
-      set section ""
-    }
-  }
-  close $handle
-  return $unordered
-}
-set unordered [eco_extract 5_4_eco_before $::env(RESULTS_DIR)/5_route_pre_eco.odb]
-if {[llength $unordered]} { error "eco: extraction of the routed block cannot order $unordered" }
+set violations_before [eco_route_violations $::env(REPORTS_DIR)/5_route_drc.rpt]
 
 remove_fillers
 global_route -start_incremental
@@ -109,19 +44,71 @@ unset_dont_use $::env(HOLD_BUFFER_CELLS)
 repair_timing -hold -hold_margin 0.05 -max_iterations 300 -verbose
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Only new and changed cells may move
-set kept {}
+# Only new and changed cells, and the placed cells near them, may move. With
+# every other cell locked, legalization took new cells to free sites far
+# away: on run 8's ECO a hold buffer on the u_pixel_align word path landed
+# so far from its pins that a nor4_1 drove 0.30 pF (5.9 ns). Cells within
+# eco_reach of a new or changed cell may shift to make room; their nets are
+# rerouted below like those of the new cells.
+set eco_reach 12.0
+set bin_size 24.0
+set dbu [$block getDbUnitsPerMicron]
+set changed_bins [dict create]
+set changed_at [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend kept $inst
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  dict set changed_at $name [list $x $y]
+  set bx [expr {int($x / $dbu / $bin_size)}]
+  set by [expr {int($y / $dbu / $bin_size)}]
+  dict lappend changed_bins "$bx,$by" [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+proc eco_near_change {bins x y reach bin_size} {
+  set bx [expr {int($x / $bin_size)}]
+  set by [expr {int($y / $bin_size)}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key "[expr {$bx + $dx}],[expr {$by + $dy}]"
+      if {![dict exists $bins $key]} continue
+      foreach point [dict get $bins $key] {
+        lassign $point px py
+        if {abs($px - $x) <= $reach && abs($py - $y) <= $reach} { return 1 }
+      }
     }
   }
+  return 0
 }
+set kept {}
+set freed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $changed_at $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  lassign [$inst getLocation] x y
+  if {[eco_near_change $changed_bins [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $eco_reach $bin_size]} {
+    incr freed
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  lappend kept $inst
+}
+puts "eco: [dict size $changed_at] new or changed cells, $freed placed cells beside them free to move"
 detailed_placement
 foreach inst $kept { $inst setPlacementStatus PLACED }
+set worst 0
+set worst_name ""
+dict for {name at} $changed_at {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  lassign $at x0 y0
+  set moved [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+  if {$moved > $worst} {
+    set worst $moved
+    set worst_name $name
+  }
+}
+puts "eco: largest legalization move of a new or changed cell [format %.1f $worst] um ($worst_name)"
 
 # Nets on any cell that is new, moved or resized lose their detailed wires
 set touched [dict create]
@@ -227,28 +214,17 @@ puts "eco: $misread nets with non-orthogonal wires rerouted"
 global_route -end_incremental
 if {[dict size $touched]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -droute_end_iter 30
+} else {
+  file copy -force $route_drc $::env(REPORTS_DIR)/5_eco_drc.rpt
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Extraction after the ECO, which must succeed. Nets that it cannot order
-# (clk_link on run 7's copy) are routed once more.
-set routed $::env(RESULTS_DIR)/5_4_eco_routed.odb
-write_db $routed
-set unordered [eco_extract 5_4_eco_after $routed]
-if {[llength $unordered]} {
-  puts "eco: extraction could not order [llength $unordered] nets ([lrange $unordered 0 9]), rerouted"
-  foreach name $unordered {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-    if {$net eq "NULL"} { error "eco: net $name of the SPEF is not in the database" }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc_again.rpt -verbose 1 -droute_end_iter 30
-  write_db $routed
-  set unordered [eco_extract 5_4_eco_after $routed]
-  if {[llength $unordered]} { error "eco: extraction still cannot order $unordered" }
-}
+# Extraction after the ECO, which must order every net and reach all its
+# pins (clk_link could not be ordered on run 7's copy; 84 trunk-rule clock
+# nets were only partly reached on run 8's): failing nets are routed again
+set after_eco [eco_settle $::env(RESULTS_DIR)/5_4_eco_routed.odb 5]
+eco_accept $before_eco $after_eco $violations_before \
+  [eco_route_violations $::env(REPORTS_DIR)/5_eco_drc.rpt]
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -125,12 +125,16 @@ proc plan::channels {} {
 # to its corners, and a row cell's n-well diagonally beside one broke NW.b1
 # (1.8 um of p-well between n-wells of different nets) in run 7's GDS. Strips
 # along the side edges, reaching past the pin-edge halo, and one along the
-# back edge keep every row cell at least 2 um away.
+# back edge keep every row cell at least 2 um away. The side strips reach a
+# further row (4 um) past the back strip: in run 8's GDS a fill cell in the
+# row below the back strip, flush with the side edge, stood diagonally 1 um
+# from the back corner of the audio and the SDP SRAMs (NW.b1 at both).
 proc plan::well_keepouts {} {
   variable sram_master
   variable pin_halo
   set margin_x 2.4
   set margin_y 2.0
+  set corner_y [expr {$margin_y + 4.0}]
   set master [[ord::get_db] findMaster $sram_master]
   set width [microns [$master getWidth]]
   set height [microns [$master getHeight]]
@@ -141,12 +145,12 @@ proc plan::well_keepouts {} {
     set y1 [expr {$y + $height}]
     if {$edge eq "south"} {
       set low [expr {$y - $pin_halo}]
-      set high [expr {$y1 + $margin_y}]
-      lappend boxes [list $x $y1 $x1 $high]
+      set high [expr {$y1 + $corner_y}]
+      lappend boxes [list $x $y1 $x1 [expr {$y1 + $margin_y}]]
     } else {
-      set low [expr {$y - $margin_y}]
+      set low [expr {$y - $corner_y}]
       set high [expr {$y1 + $pin_halo}]
-      lappend boxes [list $x $low $x1 $y]
+      lappend boxes [list $x [expr {$y - $margin_y}] $x1 $y]
     }
     lappend boxes [list [expr {$x - $margin_x}] $low $x $high] [list $x1 $low [expr {$x1 + $margin_x}] $high]
   }

@@ -1,0 +1,195 @@
+# Procedures of the ECO stage (flow/eco.tcl), kept apart so that the checks
+# on its result can be run on a saved database of an earlier ECO
+
+# What a net joins, as sorted instance and pin names
+proc eco_pins {net} {
+  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  return [lsort $pins]
+}
+
+# A net of the database by a name as the SPEF or the timer writes it
+proc eco_find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+  return $net
+}
+
+# Extracted parasitics, read back as a SPEF: the timer does not see the
+# extraction otherwise, and run 4's first ECO trial repaired against no
+# wires (setup +0.99 ns where sign-off read -1.601 ns). Extraction runs in a
+# session of its own on a saved database, because it rewrites every wire as
+# one ordered path tree: the detailed router read such trees as diagonal
+# segments (DRT-1010 on 54 nets of run 4), and putting the old wires back
+# afterwards left clock nets with a trunk rule that sign-off could only
+# partly extract (71 nets on run 7's copy). The cut resistances are those of
+# the technology LEF, which extraction does not take from the database.
+#
+# Returns a dictionary: unordered (nets that extraction could not order, in
+# which case the SPEF is not read), partial (nets whose extracted network
+# reaches only some of their pins), setup and hold (worst slack, ns).
+proc eco_extract {name odb} {
+  set spef $::env(RESULTS_DIR)/$name.spef
+  set script $::env(RESULTS_DIR)/$name.tcl
+  set handle [open $script w]
+  puts $handle "read_db $odb"
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    puts $handle "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
+  }
+  puts $handle "define_process_corner -ext_model_index 0 X"
+  puts $handle "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $handle "write_spef $spef"
+  close $handle
+  exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $script \
+    >& $::env(LOG_DIR)/$name.log
+
+  set result [dict create unordered [eco_unordered_nets $spef] partial {} setup {} hold {}]
+  if {[llength [dict get $result unordered]]} { return $result }
+  read_spef $spef
+  set report $::env(REPORTS_DIR)/$name.annotation.rpt
+  sta::redirect_file_begin $report
+  report_parasitic_annotation -report_unannotated
+  sta::redirect_file_end
+  dict set result partial [eco_partial_nets $report]
+  dict set result setup [worst_slack -max]
+  dict set result hold [worst_slack -min]
+  puts "eco: $name: [llength [dict get $result partial]] nets partly extracted,\
+    worst slack setup [format %.3f [dict get $result setup]] hold [format %.3f [dict get $result hold]] ns"
+  return $result
+}
+
+# Nets that extraction could not order (ODB-0395) come out of the SPEF with
+# no connections, which the timer rejects (STA-1670). Their names, by the
+# SPEF's name map.
+proc eco_unordered_nets {spef} {
+  set names [dict create]
+  set unordered {}
+  set handle [open $spef]
+  set section ""
+  set current ""
+  set pins 0
+  while {[gets $handle line] >= 0} {
+    if {[string match {\*NAME_MAP*} $line]} {
+      set section map
+      continue
+    }
+    if {$section eq "map" && [regexp {^(\*[0-9]+)\s+(\S+)} $line - key name]} {
+      dict set names $key $name
+      continue
+    }
+    if {[regexp {^\*D_NET\s+(\S+)} $line - key]} {
+      set section net
+      set current [expr {[dict exists $names $key] ? [dict get $names $key] : $key}]
+      set pins 0
+    } elseif {$section eq "net" && [regexp {^\*[PI]\s} $line]} {
+      incr pins
+    } elseif {$section eq "net" && [string match {\*CAP*} $line]} {
+      if {!$pins} { lappend unordered $current }
+      set section ""
+    }
+  }
+  close $handle
+  return $unordered
+}
+
+# Nets whose driver the timer reports as partially unannotated: the
+# extracted network misses some of their loads. Run 8's ECO left 84 such
+# nets, all of them clock nets with the tree's trunk rule, whose wires the
+# incremental router had rewritten with a one-point path where a segment
+# to a load had been (clknet_0_clk_link lost its Metal3 run to the east
+# branch). The report lists each driver on a line indented by one space and
+# its unreached loads below it, indented by two.
+proc eco_partial_nets {report} {
+  set handle [open $report]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set section ""
+  set nets {}
+  set found 0
+  foreach line $lines {
+    if {[regexp {^Found ([0-9]+) partially unannotated drivers} $line - count]} {
+      set section partial
+      set found 1
+      continue
+    }
+    if {[string match "Found *" $line]} {
+      set section ""
+      continue
+    }
+    if {$section ne "partial" || ![regexp {^ (\S+)$} $line - driver]} continue
+    set pin [get_pins -quiet $driver]
+    if {[llength $pin]} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    } else {
+      set port [get_ports -quiet $driver]
+      if {![llength $port]} { error "eco: driver $driver of the annotation report is neither a pin nor a port" }
+      set net [[sta::sta_to_db_port $port] getNet]
+    }
+    if {$net eq "NULL" || $net eq ""} { error "eco: driver $driver of the annotation report has no net" }
+    lappend nets [$net getName]
+  }
+  if {!$found} { error "eco: $report has no count of partially unannotated drivers" }
+  if {[llength $nets] != $count} {
+    error "eco: $report counts $count partially unannotated drivers and lists [llength $nets]"
+  }
+  return $nets
+}
+
+# Violations that a detailed-route report lists
+proc eco_route_violations {report} {
+  if {![file exists $report]} { error "eco: no route report $report" }
+  set handle [open $report]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# Extraction of the routed ECO until every net is ordered and reaches all its
+# pins: nets that fail lose their wires and are routed again, at most
+# `rounds` times. Writes the database to `routed` before each extraction and
+# returns the last extraction's dictionary; errors if nets still fail.
+proc eco_settle {routed rounds} {
+  for {set round 1} {1} {incr round} {
+    write_db $routed
+    set result [eco_extract 5_4_eco_after $routed]
+    set unordered [dict get $result unordered]
+    set partial [dict get $result partial]
+    if {![llength $unordered] && ![llength $partial]} { return $result }
+    set failing [lsort -unique [concat $unordered $partial]]
+    if {$round > $rounds} {
+      error "eco: after $rounds reroutes, extraction still cannot order [llength $unordered]\
+        and only partly reaches [llength $partial] nets: [lrange $failing 0 19]"
+    }
+    puts "eco: round $round: extraction could not order [llength $unordered] nets and only\
+      partly reached [llength $partial] ([lrange $failing 0 9]), rerouted"
+    foreach name $failing {
+      set net [eco_find_net $name]
+      if {$net eq "NULL"} { error "eco: net $name of the extraction is not in the database" }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -droute_end_iter 30
+  }
+}
+
+# The ECO's result is kept only if extraction reads it no worse than the
+# routed block it started from, in setup, in hold and in route violations;
+# otherwise the stage fails and the finishing stage takes the routed block.
+proc eco_accept {before after violations_before violations_after} {
+  set faults {}
+  foreach check {setup hold} {
+    set was [dict get $before $check]
+    set is [dict get $after $check]
+    if {$is < $was - 0.02} {
+      lappend faults "worst $check slack [format %.3f $is] ns against [format %.3f $was] ns before"
+    }
+  }
+  if {$violations_after > $violations_before} {
+    lappend faults "$violations_after route violations against $violations_before before"
+  }
+  if {[llength $faults]} { error "eco: result rejected: [join $faults {; }]" }
+  puts "eco: result kept: setup [format %.3f [dict get $before setup]] -> [format %.3f [dict get $after setup]] ns,\
+    hold [format %.3f [dict get $before hold]] -> [format %.3f [dict get $after hold]] ns,\
+    route violations $violations_before -> $violations_after"
+}
