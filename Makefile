@@ -32,7 +32,7 @@ include scripts/correlation.mk
 include scripts/formal.mk
 
 .PHONY: all ci platform synth floorplan place cts grt grt-trial route eco final views power-sources signoff check-size check-floorplan \
-  check-clock test-checks ci-flow early clean-flow
+  check-clock test-checks test-eco-checks ci-flow early clean-flow
 
 # Platform copy
 platform: $(PLATFORM_COPY)/config.mk
@@ -234,6 +234,23 @@ test-checks:
 	echo 1 > $(TESTS)/failed.status
 	! scripts/recorded_status.sh $(TESTS)/failed.status
 	@echo "test-checks: every check failed on its bad input"
+
+# The ECO's result checks must reroute the nets that extraction reaches only in
+# part and reject a result that reads worse than its routed block. The bad
+# input is run 8's routed ECO (84 trunk-rule clock nets open, setup -6.84 ns):
+# ECO_BAD_ODB and ECO_BAD_SDC name its 5_4_eco_routed.odb and 5_route.sdc
+ECO_TEST := $(PROJECT)/$(TESTS)/eco
+ECO_TEST_BASE := $(ECO_TEST)/results/ihp-sg13g2/h2dp/base
+test-eco-checks:
+	test -f "$(ECO_BAD_ODB)" && test -f "$(ECO_BAD_SDC)" || { echo "ECO_BAD_ODB and ECO_BAD_SDC must name files"; exit 1; }
+	mkdir -p $(ECO_TEST_BASE)
+	cp $(ECO_BAD_ODB) $(ECO_TEST_BASE)/5_4_eco_routed_in.odb
+	cp $(ECO_BAD_SDC) $(ECO_TEST_BASE)/5_route.sdc
+	! $(ORFS) WORK_HOME=$(ECO_TEST) run RUN_SCRIPT=$(PROJECT)/tests/cases/eco_result_checks.tcl \
+	  RUN_LOG_NAME_STEM=eco_checks > $(ECO_TEST)/eco_checks.txt 2>&1
+	grep -E "eco: 5_4_eco_after: [1-9][0-9]* nets partly extracted" $(ECO_TEST)/eco_checks.txt
+	grep -E "eco: round 1: .* only partly reached [1-9]" $(ECO_TEST)/eco_checks.txt
+	grep -E "eco: result rejected: worst setup slack" $(ECO_TEST)/eco_checks.txt
 
 # Continuous integration: function checks, then the flow through global placement
 ci:
