@@ -171,9 +171,7 @@ The RTL was frozen at commit ``3b188fd``, whose synthesis set the outline of run
 
 Run 4 gave three such reasons. The sign-off crossings check found the AND of the three aligners' lock flops ahead of the lock level's synchronizer, and the level is now registered in ``clk_rx`` before its synchronizer. The size report read 73,148 logic cells against the ceiling of 64,000, and the worst setup paths of the slack report ran from the video FIFO's capture flops in channel A into ``u_steer`` (-1.911 ns at global route, -1.601 ns at sign-off). These two reopened the freeze for ``link_steer``, which was replaced by the ring buffer at commit ``abaca28``. In the ring buffer a FIFO word goes straight to flop inputs with no byte select, but the long wire from the channel to ``u_steer`` is a placement matter, and the slack of those paths is not known until the next run's timing.
 
-Run 8's sign-off gave a fourth reason. Setup of ``clk_rx`` missed by 0.847 ns at 28 word flops of ``rx_pixel_align``, behind a line rotation select that drove 819 mux inputs through three levels of weak buffers. The unit now keeps one copy of the rotation for each output pixel and registers its current character mask (see ``rx_pixel_align``). The testbench, the mutants (27 of 30 and 19 of 20, as before) and a cycle-by-cycle proof against the old module pass, and synthesis of the whole design gives 60,060 logic cells (core 2,786.88 x 1,394.82 um, die 2,807.04 x 1,414.98 um at the same 52% and 2:1). Run 9 predates the change, so its effect on the routed timing is not known yet.
-
-Synthesis of commit ``abaca28`` gives the outline from which runs 8 and 9 start. Both outlines have an aspect ratio of 2:1 and aim at 52% utilization.
+Synthesis of commit ``abaca28`` gives the outline from which the next run starts. Both outlines have an aspect ratio of 2:1 and aim at 52% utilization.
 
 .. list-table::
    :header-rows: 1
