@@ -96,3 +96,13 @@ One row per flow run that decided something. Figures are from the slow corner (1
      - 4 router violations (Metal4 and Metal5 shorts on one net), 0 antenna violations after 127 diodes
      - 1,517,535 (global route)
      - ``run08.rst``
+   * - 9
+     - commit ``abaca28`` (``make signoff SIGNOFF_ARGS=--record`` from a clean clone of ``cf4bd57``, in one piece)
+     - GDS (ECO rejected by its own check), whole sign-off in both modes
+     - -1.616 (placement, before timing repair), +0.209 (clock tree), +0.195 (global route), +0.504 (routed, flow extraction), -0.585 (sign-off, 16 endpoints)
+     - -19.443, 0, 0, 0, sign-off: 16 endpoints, -3.785
+     - +0.213 / +0.076 (clock tree); -0.374 / -0.277 (global route, slow / fast); -0.543 / -0.228 (sign-off, slow / fast)
+     - 0
+     - 0 router violations, 0 antenna violations; sign-off drc, routing and lvs clean
+     - 1,505,067 (global route)
+     - ``run09.rst``

@@ -2,42 +2,42 @@
 
 muntin-h2dp is the HDMI 2.0 to DisplayPort 1.2 datapath of a single-chip adapter. It aligns, deskews, decodes and descrambles the three TMDS channels of an HDMI receive PHY (eight characters per channel per 75 MHz receive clock), carries pixels, audio samples and InfoFrames through eight two-port SRAMs into the 135 MHz link clock, and drives four DisplayPort SST lanes (sixteen 8b/10b symbols per clock) with MSA, SDPs and transfer units sized from the measured Mvid. It is hardened on IHP SG13G2 with OpenROAD-flow-scripts.
 
-**Status: not signed off.** The RTL is complete at full size and passes its testbench with the mutant and coverage bars met. Run 8, the first `make signoff` from a clean checkout, reached GDS on the RTL of `abaca28` and gave a verdict in both modes: SIGNOFF FAIL, 20 checks pass; grid and ir fail only on their stale rows in `signoff/pending` (now removed), and slack, electrical, clocks, routing, lvs, drc and record miss. Its ECO stage ran but its result could not be fully extracted, so the routed database went to the final stage. The misses of run 8 are setup inside `u_pixel_align` (-0.847 ns on 28 clk_rx endpoints), hold at the scan inputs of the video FIFO's write registers, 35 slew and 15 capacitance pins near the SRAM read addresses, clock slew of 813 ps on 74 clock pins, one Metal5 short of a video SRAM read address to VDD (routing and lvs) and two NW.b1 markers at SRAM corners (drc).
+**Status: not signed off.** The RTL is complete at full size and passes its testbench with the mutant and coverage bars met. Run 9 is `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit `cf4bd57`, run in one piece (4 h 26 min), on the RTL of `abaca28`. It reached GDS and gave a verdict in both modes: SIGNOFF FAIL, 21 checks pass. Routing, lvs and drc (main rules) are clean for the first time, and they and the record check failed only on their stale rows in `signoff/pending`, now removed. The misses of run 9 are setup inside `u_pixel_align` (-0.585 ns on 16 clk_rx endpoints), hold at the scan inputs of the video FIFO's write address registers (-0.543 ns slow), 16 slew and 27 capacitance pins, clock slew of 720.7 ps on 69 clock pins, and the rtl check, which found 336 registers differing from the RTL where run 8 proved all on the same RTL (cause not yet known). Its ECO stage ran and was rejected by its own result check, so the routed database went to the final stage.
 
-![Routed layout of run 8 with the eight SRAMs](runs/run08/layout.png)
+![Routed layout of run 9 with the eight SRAMs](runs/run09/layout.png)
 
-*Run 8, the routed 2,823 x 1,423 um die. The SRAM block sits in the middle with its two channels, and the TopMetal1 straps come in VDD and VSS pairs.*
+*Run 9, the routed 2,823 x 1,423 um die. The SRAM block sits in the middle with its two channels, and the TopMetal1 straps come in VDD and VSS pairs.*
 
 ## Targets and measured results
 
-Figures come from the runs named in each row (records in `runs/`). Run 8 is on the RTL of `abaca28` with the flow of `822736a` and the later files that its record lists (the ECO stage of `3cd5750`, testbench and open items of `d187096`), and its sign-off figures come from the `signoff run` inside its `make signoff`. Bench figures come from the same run.
+Figures come from the runs named in each row (records in `runs/`). Run 9 is on the RTL of `abaca28` with the flow of `cf4bd57`, and its sign-off figures come from the `signoff run` inside its `make signoff`, which also wrote `runs/signoff.csv`. Bench figures come from the same run.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Link clock setup, slow corner | 7.407 ns, 0.22 ns uncertainty, 5% OCV | sign-off: clk_link met; the worst setup path of the run is in clk_rx. Flow's extraction of the routed block: +0.207 ns | run 8 | met |
-| Receive clock setup, slow corner | 13.333 ns, 0.40 ns uncertainty | sign-off: -0.847 ns, 28 endpoints inside `u_pixel_align` (run 7: -0.577 ns, 19) | run 8 | open |
-| Recovery | as setup | passes (run 7: -1.156 ns) | run 8 | met |
-| Hold, every corner | 50 ps uncertainty | -0.120 ns slow, -0.192 ns typical, -0.223 ns fast (26 endpoints), the same in shift; the crossing paths of run 7's shift misses pass | run 8 | open |
-| Electrical limits | Liberty slew, 300 fF | 35 slew pins (worst 1.647 ns at a video SRAM read address), 15 capacitance pins (476.8 fF) | run 8 | open |
-| Clock slew | 150 ps | 813 ps at the typical corner, 74 of 12,471 clock pins over (run 7: 570 ps, 110) | run 8 | open |
-| clk_link insertion delay | at most 2.7 ns, every corner | routed block: 2.635 ns slow, 1.359 ns fast. After the tree on placement estimates: 2.820 ns slow | run 8 | met on the routed block |
-| clk_link skew | at most 0.6 ns, every corner | routed block: 0.543 ns slow, 0.321 ns fast | run 8 | met |
-| Global-route overflow | none | 0 (Metal2 51.8%, Metal3 51.9%) | run 8 | met |
-| Routing and antennas | no violation | one short of `u_video_fifo/g_bank[1].u_sram/net30990` to VDD on Metal5 (the router ended with four violations on that net); antennas pass after 127 diodes | run 8 | open |
-| Crossings | every crossing listed with its scheme | pass | run 8 | met |
-| Power grid | every supply pin connected | every supply pin connected, both nets in one piece (sign-off grid passes; its stale row failed the item) | run 8 | met |
-| Utilization at global placement | 52% | 53.5% | run 8 | within 1.5 points |
-| Size | about 32,000 cells, ceiling 64,000 | 63,207 logic cells | run 8 | within the ceiling (`check-size` passes), still about twice the planned count |
-| Power | workload at the signed-off periods | 72.09 mW at the typical corner on the workload at 7.407 and 13.333 ns, 100% of pins annotated | run 8 | met |
-| Static IR drop | 3% per rail | 0.147% on VDD and 0.185% on VSS at the 333 feed points of `signoff/power_sources.toml` (ideal supplies) | run 8 | met |
-| DRC and LVS | no marker, every pin on its net | drc (main rules, 46 minutes): 2 NW.b1 markers at the outer back-edge corners of the audio and SDP SRAMs (run 7: 6). lvs: every pin on its net but the short above | run 8 | open |
-| RTL against the final netlist | proved | proved (6 of 6), and equiv against the synthesized netlist passes | run 8 | met |
-| Scan shift on the final netlist | every chain shifts | PASS, 8 chains, 12,471 flops | run 8 | met |
-| X after reset | no control output unknown | PASS, 5 control outputs known | run 8 | met |
-| Pixels recovered per receive clock, 4K60 | at least 8.0 | 8.000 | run 8 bench | met on the RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 19 of 20 in control (95%); gate simulation passes on both netlists (18 of 18) | run 8 | met |
-| Coverage | 90% of lines and branches | pass | run 8 | met |
-| Sign-off (`signoff run signoff/h2dp.toml`) | SIGNOFF PASS | SIGNOFF FAIL, 20 checks pass; grid and ir fail only on their stale rows in `signoff/pending` (now removed), and slack, electrical, clocks, routing, lvs, drc and record miss | run 8 | open, misses in `signoff/pending` |
+| Link clock setup, slow corner | 7.407 ns, 0.22 ns uncertainty, 5% OCV | sign-off: clk_link met; the worst setup path of the run is in clk_rx. Flow's extraction of the routed block: +0.504 ns | run 9 | met |
+| Receive clock setup, slow corner | 13.333 ns, 0.40 ns uncertainty | sign-off: -0.585 ns, 16 endpoints inside `u_pixel_align` (run 8: -0.847 ns, 28) | run 9 | open |
+| Recovery | as setup | passes | run 9 | met |
+| Hold, every corner | 50 ps uncertainty | -0.543 ns slow, -0.354 ns typical, -0.228 ns fast (8 to 11 endpoints), the same in shift | run 9 | open |
+| Electrical limits | Liberty slew, 300 fF | 16 slew pins (worst 3.473 ns), 27 capacitance pins (524 fF) at the slow corner (run 8: 35 and 15) | run 9 | open |
+| Clock slew | 150 ps | 720.7 ps at the typical corner, 69 of 12,471 clock pins over (run 8: 813 ps, 74) | run 9 | open |
+| clk_link insertion delay | at most 2.7 ns, every corner | routed block: 2.632 ns slow, 1.310 ns fast. After the tree on placement estimates: 2.790 ns slow | run 9 | met on the routed block |
+| clk_link skew | at most 0.6 ns, every corner | routed block: 0.537 ns slow, 0.263 ns fast | run 9 | met |
+| Global-route overflow | none | 0 (Metal2 50.6%, Metal3 50.9%) | run 9 | met |
+| Routing and antennas | no violation | no violation; antennas pass after four repair rounds (run 8: one short) | run 9 | met |
+| Crossings | every crossing listed with its scheme | pass | run 9 | met |
+| Power grid | every supply pin connected | pass | run 9 | met |
+| Utilization at global placement | 52% | 53.5% | run 9 | within 1.5 points |
+| Size | about 32,000 cells, ceiling 64,000 | 63,207 logic cells | run 9 | within the ceiling (`check-size` passes), still about twice the planned count |
+| Power | workload at the signed-off periods | 71.6 mW at the typical corner on the workload at 7.407 and 13.333 ns | run 9 | met |
+| Static IR drop | 3% per rail | 0.217% on VDD and 0.170% on VSS at the feed points of `signoff/power_sources.toml` | run 9 | met |
+| DRC and LVS | no marker, every pin on its net | drc (main rules): no marker (run 8: 2 NW.b1). lvs: every pin on its net. Density and the extra rules not run | run 9 | met on the main rules |
+| RTL against the final netlist | proved | 336 of 12,506 registers and 10 SRAM write enables differ, 91 RTL registers without a partner; run 8 proved 12,647 of 12,647 on the same RTL; equiv against the synthesized netlist and gatesim pass | run 9 | open, cause not known |
+| Scan shift on the final netlist | every chain shifts | PASS, 8 chains, 12,471 flops | run 9 | met |
+| X after reset | no control output unknown | PASS, 5 control outputs known | run 9 | met |
+| Pixels recovered per receive clock, 4K60 | at least 8.0 | 8.000 | run 9 bench | met on the RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 19 of 20 in control (95%); gate simulation passes (18 of 18) | run 9 | met |
+| Coverage | 90% of lines and branches | pass | run 9 | met |
+| Sign-off (`signoff run signoff/h2dp.toml`) | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass; routing, lvs, drc and record failed only on their stale rows (now removed); rtl fails, and slack, clocks and electrical miss | run 9 | open, misses in `signoff/pending` |
 
 ## RTL freeze
 
@@ -68,15 +68,16 @@ The test command, which CI runs, is:
 
 It runs `signoff run signoff/h2dp.toml --only lock,design,bench,mutants,coverage`, then synthesis through global placement with the CI gate (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan and size checks and `signoff run --early` on the placed database. A check that stands in `signoff/pending` is reported as a listed miss; one that passes while listed fails the target.
 
-`make signoff` rebuilds the block from a clean checkout to GDS (synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing, the ECO stage, fill and GDS), then runs the project's own checks (size, scan shift and X simulation of the final netlist, clock insertion and skew, floorplan) and `signoff run signoff/h2dp.toml` in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). `make views` writes the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC). `make test-checks` and `make test-gate-checks` show every project check failing on its bad input, and `make test-correlation` does the same for the correlation scripts. `make layer-rc`, `make slack-correlation` and `make margin-table` compare the flow's estimates with extraction on a routed run, and `make layer-rc-fit` writes the fitted wire RC that the platform copy uses. `make proof-steer` runs the short set of the `link_steer` equivalence proof, and `make test-proof-steer` shows it failing on two broken copies. `build/` may be a link to a cache folder; everything in it is rebuilt from the committed files.
+`make signoff` rebuilds the block from a clean checkout to GDS (synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing, the ECO stage, fill and GDS), then runs the project's own checks (size, scan shift and X simulation of the final netlist, clock insertion and skew, floorplan) and `signoff run signoff/h2dp.toml` in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). `make views` writes the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC). `make test-checks` and `make test-gate-checks` show every project check failing on its bad input, and `make test-correlation` does the same for the correlation scripts. `make layer-rc`, `make slack-correlation` and `make margin-table` compare the flow's estimates with extraction on a routed run, and `make layer-rc-fit` writes the fitted wire RC that the platform copy uses. `make proof-steer` runs the short set of the `link_steer` equivalence proof, and `make test-proof-steer` shows it failing on two broken copies. `make test-eco-checks` runs the ECO stage's result checks on a routed ECO that must fail them (run 8's). `build/` may be a link to a cache folder; everything in it is rebuilt from the committed files.
 
 ## Open items
 
-- Run 8 sign-off misses (`runs/run08.rst`, each in `signoff/pending`): clk_rx setup inside `u_pixel_align` (-0.847 ns, the pixel shift select into the word register, through chains of `buf_1` from the fanout repair), hold at the scan inputs of the video FIFO's write registers (-0.223 ns fast), 35 slew and 15 capacitance pins near the SRAM read addresses, clock slew of 813 ps on 74 pins, one short to VDD on a video SRAM read address (routing and lvs), and two NW.b1 markers at the outer back-edge corners of the audio and SDP SRAMs (drc).
-- The ECO stage (`eco_stage`) now extracts in its own session and reroutes what extraction cannot order, but after its detailed route on run 8 sign-off-style extraction left 84 nets partly annotated and read setup -6.80 ns, so its result was set aside. Nets with the trunk rule are the first suspect. It is the stage meant to fix the slack and electrical misses above.
-- The clock tree is the builder's, with far loads moved to nearer branches. After the tree, on placement estimates, clk_link insertion is 2.820 ns (listed as `clock_tree_cts`). The routed block passes at 2.635 ns. The planned south trunk with a column-gap branch is not built.
-- `runs/signoff.csv` does not exist yet, so the record check fails (`h2dp:record`). It needs a run with `SIGNOFF_ARGS=--record`.
-- The size is about twice the planned cell count (63,207 logic cells). The floorplan check finds repair buffers in the SRAM pin halos at global placement and 410 cells in the channels of the routed block (listed as `floorplan`).
+- Run 9 sign-off misses (`runs/run09.rst`, each in `signoff/pending`): clk_rx setup inside `u_pixel_align` (-0.585 ns, the line rotation select into the word register), hold at the scan inputs of the video FIFO's write address registers (-0.543 ns slow), 16 slew and 27 capacitance pins, clock slew of 720.7 ps on 69 pins, and the rtl check (336 registers differ, cause not known; run 8 proved the same RTL).
+- The ECO stage (`eco_stage`) now reroutes every net that extraction cannot order or reaches only in part, and keeps its result only if extraction reads it no worse than the routed block. On run 9 it was rejected at setup -3.737 ns, because legalization took new fanout buffers up to 402 um from their loads. Legalizing with every cell free is the next step, and the trunk-rule clock nets, which break wherever its router passes, are the other suspect.
+- Most clock-slew and electrical misses come from drivers behind an SRAM row: each bank's write clock gate, write address registers and enable gates sit behind the row, while its write data registers are in the channel. A trial through the tree that moves them into the channel is not in the repository yet.
+- A change of `rx_pixel_align` with one copy of the line rotation for each output pixel was backed out: global placement stopped on it with RSZ-2008 at the `rx_rst_n` net.
+- The clock tree is the builder's, with far loads moved to nearer branches. After the tree, on placement estimates, clk_link insertion is 2.790 ns (listed as `clock_tree_cts`). The routed block passes at 2.632 ns. The planned south trunk with a column-gap branch is not built.
+- The size is about twice the planned cell count (63,207 logic cells). The floorplan check finds repair buffers and enable gates in the pin halos at global placement and 415 cells in the channels of the routed block (listed as `floorplan`).
 - The bench runs take 67 s together, above the 40 s aim.
 - Four mutants survive (the verification plan gives the reason for each). The first frame after a format switch goes out with the old Mvid and MSA, and dropped packets are counted in a register that nothing reads (weaknesses in the verification plan). The bad-input run of the bench's rate-following Mvid and Maud ranges was made by hand, and no make target repeats it.
 
