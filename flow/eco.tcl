@@ -30,19 +30,43 @@ set violations_before [eco_route_violations $::env(REPORTS_DIR)/5_route_drc.rpt]
 
 remove_fillers
 global_route -start_incremental
+eco_corner_rc
 
-# Slew and load first, then setup, then hold with the delay cells allowed.
-# Run 4 reached routing with channel capture flops driving 0.57 pF to
-# u_steer at a 3.5 ns slew.
-repair_design -verbose -cap_margin 20 -slew_margin 20
-# Sign-off read run 4's routed block 0.663 ns worse than this extraction
-# (margin table of run 4), so setup is repaired to 0.6 ns here
-repair_timing -setup -setup_margin 0.6 -verbose
+# Clock pins over the slew limit first: sign-off holds register clock pins
+# to 150 ps at the typical corner; the slow corner's slew is above the
+# typical one, and 140 ps there leaves a margin
+eco_split_clock_leaves 0.140 sg13g2_buf_8
+
+# Slew and load, with the nets that are over the fanout limit only by their
+# antenna diodes kept out
+set diode_nets [eco_diode_fanout_nets 8 sg13g2_antennanp]
+puts "eco: [llength $diode_nets] nets over the fanout limit only by antenna diodes, kept out of repair_design"
+foreach net $diode_nets { $net setDoNotTouch 1 }
+repair_design -verbose -cap_margin 10 -slew_margin 10
+foreach net $diode_nets { $net setDoNotTouch 0 }
+
+# Setup by sizing alone: a buffer that repair inserts has no extracted wire
+# until the next extraction, so its effect would be read on no wire at all;
+# a resized cell keeps its nets and their extracted wires. Run 9's worst
+# path drove 0.19 pF through buf_1 stages.
+repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -verbose
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
-# Hold repair on global-route parasitics ran 29 minutes in run 4 against
-# misses that come from the clock tree, so it gets a bounded number of passes
+# Hold repair gets a bounded number of passes (run 4's took 29 minutes on
+# global-route parasitics)
 repair_timing -hold -hold_margin 0.05 -max_iterations 300 -verbose
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The u_pixel_align region is lifted: detailed placement keeps every cell
+# outside its group out of the region, and the cells that repair adds join
+# no group, so they were legalized to the region's edge (up to 390 um from
+# their pins on run 9's routed block) while their logic stayed inside
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  puts "eco: region [$region getName] lifted ([llength [$group getInsts]] cells in its group)"
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} { odb::dbRegion_destroy $region }
+}
 
 # Only new and changed cells, and the placed cells near them, may move. With
 # every other cell locked, legalization took new cells to free sites far
@@ -109,6 +133,19 @@ dict for {name at} $changed_at {
   }
 }
 puts "eco: largest legalization move of a new or changed cell [format %.1f $worst] um ($worst_name)"
+set far 0
+dict for {name at} $changed_at {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  lassign $at x0 y0
+  set moved [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+  if {$moved > 30.0} {
+    incr far
+    puts "eco: [$inst getName] ([[$inst getMaster] getName]) legalized [format %.1f $moved] um from where repair put it"
+  }
+}
+puts "eco: $far new or changed cells legalized more than 30 um away"
 
 # Nets on any cell that is new, moved or resized lose their detailed wires
 set touched [dict create]

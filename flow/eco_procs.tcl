@@ -46,7 +46,7 @@ proc eco_extract {name odb} {
 
   set result [dict create unordered [eco_unordered_nets $spef] partial {} setup {} hold {}]
   if {[llength [dict get $result unordered]]} { return $result }
-  read_spef $spef
+  eco_read_corner_spefs $spef
   set report $::env(REPORTS_DIR)/$name.annotation.rpt
   sta::redirect_file_begin $report
   report_parasitic_annotation -report_unannotated
@@ -57,6 +57,126 @@ proc eco_extract {name odb} {
   puts "eco: $name: [llength [dict get $result partial]] nets partly extracted,\
     worst slack setup [format %.3f [dict get $result setup]] hold [format %.3f [dict get $result hold]] ns"
   return $result
+}
+
+# Wire capacitance of each corner against the nominal extraction. Sign-off
+# times its slow corner with the maximum RC and its fast corner with the
+# minimum (the kit's rules, about 11% from nominal); the SPEFs of run 9's
+# sign-off carry that as C_UNIT 1.12 PF and 0.88 PF on the same nominal
+# values. Run 9's ECO read the nominal SPEF at both corners and saw setup
+# -0.018 ns where sign-off read -0.585 ns on the same routed block: its worst
+# path ran through weak drivers whose delay is almost all wire load.
+set ::eco_cap_scale {slow 1.12 fast 0.88}
+
+# The nominal SPEF, read once for each corner with that corner's scale
+proc eco_read_corner_spefs {spef} {
+  set handle [open $spef]
+  set header [read $handle 2000]
+  close $handle
+  if {![regexp -line {^\*C_UNIT 1 PF$} $header]} {
+    error "eco: $spef has no '*C_UNIT 1 PF' line to scale"
+  }
+  dict for {corner scale} $::eco_cap_scale {
+    set scaled [file rootname $spef]_$corner.spef
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $scaled
+    read_spef -corner $corner $scaled
+  }
+}
+
+# The same scale on the wire RC that repair uses for the nets it makes or
+# changes, from the platform copy's setRC.tcl (the fitted values last)
+proc eco_corner_rc {} {
+  set handle [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set applied 0
+  dict for {corner scale} $::eco_cap_scale {
+    foreach line $lines {
+      set line [string trim $line]
+      if {![regexp {^(set_layer_rc|set_wire_rc)\s} $line]} continue
+      set words [regexp -all -inline {\S+} $line]
+      set command [lindex $words 0]
+      set args {}
+      for {set i 1} {$i < [llength $words]} {incr i} {
+        set word [lindex $words $i]
+        if {$word in {-capacitance -h_capacitance -v_capacitance}} {
+          incr i
+          lappend args $word [expr {[lindex $words $i] * $scale}]
+        } elseif {$word in {-signal -clock -data}} {
+          lappend args $word
+        } else {
+          incr i
+          lappend args $word [lindex $words $i]
+        }
+      }
+      $command {*}$args -corner $corner
+      incr applied
+    }
+  }
+  if {!$applied} { error "eco: no wire RC found in $::env(PLATFORM_DIR)/setRC.tcl" }
+  puts "eco: wire RC of each corner scaled by $::eco_cap_scale ($applied settings)"
+}
+
+# Clock pins whose slew at the slow corner is over `limit`, by net: the
+# gated write trees and a few leaves of clk_rx reach loads across an SRAM
+# row (run 9: 69 register clock pins over 150 ps at typical, worst 720.7 ps,
+# all on 22 leaf nets of buf_16 drivers). Each such group of loads gets a
+# buffer of its own at its centre; the wire to it carries one load.
+proc eco_split_clock_leaves {limit cell} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    set net [get_nets -of_objects $pin]
+    if {![llength $net]} continue
+    dict lappend groups [get_full_name $net] $pin
+  }
+  set count 0
+  dict for {name pins} $groups {
+    set net [get_nets $name]
+    set db_net [sta::sta_to_db_net $net]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {$sum_x / [llength $pins] / $dbu}]
+    set y [expr {$sum_y / [llength $pins] / $dbu}]
+    set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    incr count
+    insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_clkbuf_$count -net_name eco_clknet_$count
+    puts "eco: clock net $name: [llength $pins] loads up to [format %.0f [expr {$worst * 1000}]] ps\
+      take eco_clkbuf_$count at [format %.1f $x] [format %.1f $y] um"
+  }
+  puts "eco: $count clock buffers for loads over [format %.0f [expr {$limit * 1000}]] ps"
+  return $count
+}
+
+# Signal nets whose loads pass Liberty's fanout limit only by counting the
+# antenna diodes that routing added: sign-off's fanout check sets diodes
+# aside, and run 9's ECO split such nets (the reset trees) into chains of
+# buf_1 that legalization took up to 402 um from their loads. These nets are
+# kept out of repair_design, which would do the same again.
+proc eco_diode_fanout_nets {limit diode} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL RESET}} continue
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[[$iterm getInst] getMaster] getName] eq $diode} { incr diodes } else { incr loads }
+    }
+    if {$loads <= $limit && $loads + $diodes > $limit} { lappend nets $net }
+  }
+  return $nets
 }
 
 # Nets that extraction could not order (ODB-0395) come out of the SPEF with
