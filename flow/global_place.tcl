@@ -1,5 +1,17 @@
 # Global placement hook
 
+# Remove the u_pixel_align region now that global placement has used it.
+# Buffers added by later repair belong to no group, and legalization kept
+# them out of the region, far from the logic they drive (run 9's worst
+# clk_rx path).
+foreach group [[ord::get_db_block] getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
+
 # Port buffers come in after the grid, so they need their supplies
 global_connect
 

@@ -5,7 +5,9 @@
 # the SRAM rows, which block Metal1 to Metal4, and its gated word clock
 # reached both sides of the block (run 4). It gets an inclusive region
 # beside the block, over the height of the four SRAM rows and out to the
-# core edge; other cells may share it.
+# core edge. The region guides global placement only: detailed placement
+# keeps every cell outside the group out of it, repair buffers included, so
+# the global placement hook removes it again.
 #
 # u_steer had a region of its own at the east ends in run 6. The placer
 # spread its 3,286 cells over the whole 626 x 748 um, and its gated clocks
