@@ -116,19 +116,33 @@ FINAL_DIR := $(BUILD)/final
 route: grt
 	$(ORFS) route
 
-# Scripted ECO on the routed database, once for each new route. A failed or
-# rejected ECO writes no 5_route.odb, so the final stage then takes the
-# routed one; its status is recorded and judged by the signoff target.
+# Scripted ECO on the routed database, once for each new route, in up to
+# ECO_PASSES passes: each pass starts from the last kept result, since the
+# wires of the cells that a pass adds are known only after its own route
+# (run 10's first pass left hold -0.095 ns at scan inputs behind its new
+# clock buffers). A rejected pass writes no 5_route.odb, so the next stage
+# takes the last kept database. The stage's status (0 if its first pass was
+# kept) is recorded and judged by the signoff target.
 ECO_DIR := $(BUILD)/eco
+ECO_PASSES ?= 2
 eco: route
 	mkdir -p $(ECO_DIR)
-	if [ ! -f $(ECO_DIR)/done ] || [ $(RESULTS)/5_1_grt.odb -nt $(ECO_DIR)/done ]; then \
-	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb || exit 1; \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
-	  echo $$? > $(ECO_DIR)/eco.status; \
-	  grep -E "^(worst slack|eco:|Error)" $(LOGS)/5_4_eco.log; \
-	  echo "eco stage run, status in eco.status, see $(LOGS)/5_4_eco.log" > $(ECO_DIR)/done; \
-	fi
+	for pass in $$(seq 1 $(ECO_PASSES)); do \
+	  if [ -f $(ECO_DIR)/pass_$$pass.done ] && [ $(ECO_DIR)/pass_$$pass.done -nt $(RESULTS)/5_1_grt.odb ]; then \
+	    status=$$(cat $(ECO_DIR)/pass_$$pass.status); \
+	  else \
+	    cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb || exit 1; \
+	    if [ $$pass -eq 1 ]; then start=$(REPORTS)/5_route_drc.rpt; else start=$(REPORTS)/5_eco_drc.rpt; fi; \
+	    cp $$start $(REPORTS)/5_eco_start_drc.rpt || exit 1; \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_pass$$pass; \
+	    status=$$?; \
+	    echo $$status > $(ECO_DIR)/pass_$$pass.status; \
+	    grep -E "^(worst slack|eco:|Error)" $(LOGS)/5_4_eco_pass$$pass.log; \
+	    echo "ECO pass $$pass run, status in pass_$$pass.status" > $(ECO_DIR)/pass_$$pass.done; \
+	  fi; \
+	  if [ $$pass -eq 1 ]; then echo $$status > $(ECO_DIR)/eco.status; fi; \
+	  if [ "$$status" != 0 ]; then break; fi; \
+	done
 
 final: eco
 	$(ORFS) finish

@@ -26,7 +26,10 @@ if {[llength [dict get $before_eco unordered]] || [llength [dict get $before_eco
   error "eco: extraction of the routed block cannot order [dict get $before_eco unordered]\
     and only partly reaches [dict get $before_eco partial]"
 }
-set violations_before [eco_route_violations $::env(REPORTS_DIR)/5_route_drc.rpt]
+# The route report of the database this pass starts from: the detailed
+# route's for the first pass, the previous pass's for a later one
+set route_drc $::env(REPORTS_DIR)/5_eco_start_drc.rpt
+set violations_before [eco_route_violations $route_drc]
 
 remove_fillers
 global_route -start_incremental
@@ -169,7 +172,6 @@ foreach net [$block getNets] {
 }
 # and so do signal nets that the router left with violations (run 8 ended
 # its route with four Metal4 and Metal5 shorts to the supplies on one net)
-set route_drc $::env(REPORTS_DIR)/5_route_drc.rpt
 if {[file exists $route_drc]} {
   set handle [open $route_drc]
   foreach line [split [read $handle] "\n"] {
