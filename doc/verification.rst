@@ -242,6 +242,16 @@ simulates the same time as before. The runs took 69 s together (``rtl_simulation
 a machine shared with synthesis and gate simulation jobs, so the 40 s budget is still not met. That makes
 mutants slow but fails no check.
 
+Most of that time is spent in the design rather than in the bench. A perf profile of the formats run puts
+about 90% of the simulator time in the design's logic and in Verilator's trigger and active-region evaluation,
+which the gated clocks of the design need on every clock edge. The bench's own processes (lane checker,
+source generator, main thread) take about a tenth. Table lookups for the TMDS minimized word and the
+scrambler LFSR cut the source generator's share of the fifo run from about 5% to under 2% and left the
+port activity of every run unchanged, but interleaved runs of the two builds differed by less than the
+noise (51.1 and 53.0 s against 53.6 and 55.1 s for the nine runs), and they were not kept. The same build
+took 71 s in a sign-off run an hour before those measurements, so the total follows the load of the
+machine more than the bench. The 40 s budget cannot be met by bench changes alone.
+
 Mutants
 ~~~~~~~
 
