@@ -30,6 +30,7 @@ if {[llength [dict get $before_eco unordered]] || [llength [dict get $before_eco
 # route's for the first pass, the previous pass's for a later one
 set route_drc $::env(REPORTS_DIR)/5_eco_start_drc.rpt
 set violations_before [eco_route_violations $route_drc]
+set antennas_before [check_antennas]
 
 remove_fillers
 global_route -start_incremental
@@ -47,6 +48,7 @@ puts "eco: [llength $diode_nets] nets over the fanout limit only by antenna diod
 foreach net $diode_nets { $net setDoNotTouch 1 }
 repair_design -verbose -cap_margin 10 -slew_margin 10
 foreach net $diode_nets { $net setDoNotTouch 0 }
+eco_split_loads sg13g2_buf_8
 
 # Setup by sizing alone: a buffer that repair inserts has no extracted wire
 # until the next extraction, so its effect would be read on no wire at all;
@@ -256,6 +258,8 @@ if {[dict size $touched]} {
 } else {
   file copy -force $route_drc $::env(REPORTS_DIR)/5_eco_drc.rpt
 }
+set antennas_left [eco_antennas 4]
+puts "eco: $antennas_left antenna violations after repair"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
@@ -265,5 +269,5 @@ check_placement
 # nets were only partly reached on run 8's): failing nets are routed again
 set after_eco [eco_settle $::env(RESULTS_DIR)/5_4_eco_routed.odb 5]
 eco_accept $before_eco $after_eco $violations_before \
-  [eco_route_violations $::env(REPORTS_DIR)/5_eco_drc.rpt]
+  [eco_route_violations $::env(REPORTS_DIR)/5_eco_drc.rpt] $antennas_before [check_antennas]
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

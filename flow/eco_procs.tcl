@@ -158,6 +158,77 @@ proc eco_split_clock_leaves {limit cell} {
   return $count
 }
 
+# Drivers over their capacitance limit at the slow corner on the extracted
+# wires. repair_design judges a fix by its own wire estimate, which the
+# extracted wire exceeds, so it left 14 such pins on run 10 (flop outputs of
+# up to 349 fF). Here the loads of each are split in two along the wider
+# side of the net, and the half farther from the driver goes behind a
+# buffer placed at the driver.
+proc eco_mean_distance {group x0 y0} {
+  set sum 0.0
+  foreach entry $group { set sum [expr {$sum + abs([lindex $entry 1] - $x0) + abs([lindex $entry 2] - $y0)}] }
+  return [expr {$sum / [llength $group]}]
+}
+
+proc eco_split_loads {cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -scenes slow -no_line_splits
+  set text [sta::redirect_string_end]
+  set count 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line - name limit load]} continue
+    set driver [get_pins -quiet $name]
+    if {![llength $driver]} { error "eco: capacitance violator $name is not a pin" }
+    set net [get_nets -of_objects $driver]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    lassign [$inst getLocation] driver_x driver_y
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      set load [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      lassign [$load getLocation] x y
+      lappend loads [list $pin $x $y]
+    }
+    if {[llength $loads] < 2} {
+      puts "eco: $name drives [format %.0f [expr {$load * 1000}]] fF into one load, left as it is"
+      continue
+    }
+    set xs [lmap entry $loads {lindex $entry 1}]
+    set ys [lmap entry $loads {lindex $entry 2}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+      >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set sorted [lsort -real -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set first [lrange $sorted 0 [expr {$half - 1}]]
+    set second [lrange $sorted $half end]
+    set far [expr {[eco_mean_distance $first $driver_x $driver_y] > [eco_mean_distance $second $driver_x $driver_y]
+      ? $first : $second}]
+    incr count
+    insert_buffer -buffer_cell $cell -net $net -load_pins [lmap entry $far {lindex $entry 0}] \
+      -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
+      -buffer_name eco_loadbuf_$count -net_name eco_loadnet_$count
+    puts "eco: $name drove [format %.0f [expr {$load * 1000}]] fF (limit [format %.0f [expr {$limit * 1000}]]):\
+      [llength $far] of [llength $loads] loads behind eco_loadbuf_$count"
+  }
+  puts "eco: $count drivers over their capacitance limit split"
+  return $count
+}
+
+# Antenna repair on the ECO's route, as the detailed route stage does it:
+# the ECO reroutes nets with new loads and paths, and run 10's first pass
+# left 7 nets over the ratio (up to 584 on Metal3 at a new hold buffer)
+proc eco_antennas {rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set count [check_antennas]
+    if {!$count} { return 0 }
+    puts "eco: antenna round $round: $count violations, repaired and routed again"
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -droute_end_iter 30
+  }
+  return [check_antennas]
+}
+
 # Signal nets whose loads pass Liberty's fanout limit only by counting the
 # antenna diodes that routing added: sign-off's fanout check sets diodes
 # aside, and run 9's ECO split such nets (the reset trees) into chains of
@@ -294,9 +365,10 @@ proc eco_settle {routed rounds} {
 }
 
 # The ECO's result is kept only if extraction reads it no worse than the
-# routed block it started from, in setup, in hold and in route violations;
-# otherwise the stage fails and the finishing stage takes the routed block.
-proc eco_accept {before after violations_before violations_after} {
+# routed block it started from, in setup, in hold, in route violations and
+# in antenna violations; otherwise the stage fails and the finishing stage
+# takes the routed block.
+proc eco_accept {before after violations_before violations_after antennas_before antennas_after} {
   set faults {}
   foreach check {setup hold} {
     set was [dict get $before $check]
@@ -308,8 +380,11 @@ proc eco_accept {before after violations_before violations_after} {
   if {$violations_after > $violations_before} {
     lappend faults "$violations_after route violations against $violations_before before"
   }
+  if {$antennas_after > $antennas_before} {
+    lappend faults "$antennas_after antenna violations against $antennas_before before"
+  }
   if {[llength $faults]} { error "eco: result rejected: [join $faults {; }]" }
   puts "eco: result kept: setup [format %.3f [dict get $before setup]] -> [format %.3f [dict get $after setup]] ns,\
     hold [format %.3f [dict get $before hold]] -> [format %.3f [dict get $after hold]] ns,\
-    route violations $violations_before -> $violations_after"
+    route violations $violations_before -> $violations_after, antenna violations $antennas_before -> $antennas_after"
 }

@@ -7,4 +7,5 @@ source $::env(PROJECT_DIR)/flow/eco_procs.tcl
 # The extraction before run 8's ECO, from its log
 set before [dict create setup 0.21 hold -0.27]
 set after [eco_settle $::env(RESULTS_DIR)/5_4_eco_routed.odb 3]
-eco_accept $before $after 3 [eco_route_violations $::env(REPORTS_DIR)/5_eco_drc.rpt]
+set antennas [check_antennas]
+eco_accept $before $after 3 [eco_route_violations $::env(REPORTS_DIR)/5_eco_drc.rpt] $antennas $antennas
