@@ -178,7 +178,7 @@ proc eco_split_loads {cell} {
   set text [sta::redirect_string_end]
   set count 0
   foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line - name limit load]} continue
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line - name limit capacitance]} continue
     set driver [get_pins -quiet $name]
     if {![llength $driver]} { error "eco: capacitance violator $name is not a pin" }
     set net [get_nets -of_objects $driver]
@@ -191,7 +191,7 @@ proc eco_split_loads {cell} {
       lappend loads [list $pin $x $y]
     }
     if {[llength $loads] < 2} {
-      puts "eco: $name drives [format %.0f [expr {$load * 1000}]] fF into one load, left as it is"
+      puts "eco: $name drives [format %.0f [expr {$capacitance * 1000}]] fF into one load, left as it is"
       continue
     }
     set xs [lmap entry $loads {lindex $entry 1}]
@@ -208,7 +208,7 @@ proc eco_split_loads {cell} {
     insert_buffer -buffer_cell $cell -net $net -load_pins [lmap entry $far {lindex $entry 0}] \
       -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
       -buffer_name eco_loadbuf_$count -net_name eco_loadnet_$count
-    puts "eco: $name drove [format %.0f [expr {$load * 1000}]] fF (limit [format %.0f [expr {$limit * 1000}]]):\
+    puts "eco: $name drove [format %.0f [expr {$capacitance * 1000}]] fF (limit [format %.0f [expr {$limit * 1000}]]):\
       [llength $far] of [llength $loads] loads behind eco_loadbuf_$count"
   }
   puts "eco: $count drivers over their capacitance limit split"
