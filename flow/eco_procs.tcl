@@ -163,7 +163,7 @@ proc eco_split_clock_leaves {limit cell} {
 # extracted wire exceeds, so it left 14 such pins on run 10 (flop outputs of
 # up to 349 fF). Here the loads of each are split in two along the wider
 # side of the net, and the half farther from the driver goes behind a
-# buffer placed at the driver.
+# buffer.
 proc eco_mean_distance {group x0 y0} {
   set sum 0.0
   foreach entry $group { set sum [expr {$sum + abs([lindex $entry 1] - $x0) + abs([lindex $entry 2] - $y0)}] }
@@ -190,26 +190,32 @@ proc eco_split_loads {cell} {
       lassign [$load getLocation] x y
       lappend loads [list $pin $x $y]
     }
-    if {[llength $loads] < 2} {
-      puts "eco: $name drives [format %.0f [expr {$capacitance * 1000}]] fF into one load, left as it is"
-      continue
+    if {[llength $loads] == 1} {
+      set far $loads
+    } else {
+      set xs [lmap entry $loads {lindex $entry 1}]
+      set ys [lmap entry $loads {lindex $entry 2}]
+      set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+        >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+      set sorted [lsort -real -index $axis $loads]
+      set half [expr {[llength $sorted] / 2}]
+      set first [lrange $sorted 0 [expr {$half - 1}]]
+      set second [lrange $sorted $half end]
+      set far [expr {[eco_mean_distance $first $driver_x $driver_y] > [eco_mean_distance $second $driver_x $driver_y]
+        ? $first : $second}]
     }
-    set xs [lmap entry $loads {lindex $entry 1}]
-    set ys [lmap entry $loads {lindex $entry 2}]
-    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
-      >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
-    set sorted [lsort -real -index $axis $loads]
-    set half [expr {[llength $sorted] / 2}]
-    set first [lrange $sorted 0 [expr {$half - 1}]]
-    set second [lrange $sorted $half end]
-    set far [expr {[eco_mean_distance $first $driver_x $driver_y] > [eco_mean_distance $second $driver_x $driver_y]
-      ? $first : $second}]
+
+    # The buffer goes halfway to the far loads, so that the wire is shared
+    # between the driver and the buffer; a single long load wire is halved
+    set far_x [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 1}]] / [llength $far]}]
+    set far_y [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / [llength $far]}]
+    set x [expr {($driver_x + $far_x) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $far_y) / 2.0 / $dbu}]
     incr count
     insert_buffer -buffer_cell $cell -net $net -load_pins [lmap entry $far {lindex $entry 0}] \
-      -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
-      -buffer_name eco_loadbuf_$count -net_name eco_loadnet_$count
+      -location [list $x $y] -buffer_name eco_loadbuf_$count -net_name eco_loadnet_$count
     puts "eco: $name drove [format %.0f [expr {$capacitance * 1000}]] fF (limit [format %.0f [expr {$limit * 1000}]]):\
-      [llength $far] of [llength $loads] loads behind eco_loadbuf_$count"
+      [llength $far] of [llength $loads] loads behind eco_loadbuf_$count at [format %.1f $x] [format %.1f $y] um"
   }
   puts "eco: $count drivers over their capacitance limit split"
   return $count
