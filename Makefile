@@ -31,7 +31,7 @@ include scripts/gate_checks.mk
 include scripts/correlation.mk
 include scripts/formal.mk
 
-.PHONY: all ci platform synth floorplan place cts grt grt-trial route eco final views power-sources signoff check-size check-floorplan \
+.PHONY: all ci platform synth floorplan place cts grt grt-trial route eco final views power-sources signoff check-size check-floorplan check-synth-proved \
   check-clock test-checks test-eco-checks ci-flow early clean-flow
 
 # Platform copy
@@ -167,6 +167,11 @@ views: final
 power-sources:
 	ODB=$(FINAL_DIR)/6_final.odb OUT=signoff/power_sources.toml $(OPENROAD) -no_init -exit scripts/power_sources.tcl
 
+# Stand-in for sign-off's rtl check while that check is a tool: row in
+# signoff/pending
+check-synth-proved:
+	scripts/check_synth_proved.sh $(BUILD)/synth/h2dp_synth.v signoff/rtl_proved_synth.sha256
+
 # Project checks
 PLACED_ODB ?= $(BUILD)/place/3_place.odb
 check-floorplan:
@@ -187,6 +192,7 @@ ci-flow: synth
 	  exit $$status
 	scripts/known_miss.sh floorplan $(MAKE) check-floorplan PLACED_ODB=$(BUILD)/place/3_3_place_gp.odb
 	scripts/known_miss.sh size $(MAKE) check-size
+	$(MAKE) check-synth-proved
 	$(MAKE) early
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
@@ -204,6 +210,7 @@ signoff: final power-sources
 	scripts/known_miss.sh clock_tree_cts scripts/recorded_status.sh $(CTS_DIR)/check_clock.status || status=1; \
 	scripts/known_miss.sh eco_stage scripts/recorded_status.sh $(ECO_DIR)/eco.status || status=1; \
 	scripts/known_miss.sh size $(MAKE) check-size || status=1; \
+	$(MAKE) check-synth-proved || status=1; \
 	scripts/known_miss.sh scan_shift $(MAKE) scan-shift NETLIST=$(FINAL_DIR)/6_final.v || status=1; \
 	scripts/known_miss.sh xcheck $(MAKE) xcheck NETLIST=$(FINAL_DIR)/6_final.v || status=1; \
 	scripts/known_miss.sh clock_tree $(MAKE) check-clock CLOCK_ODB=$(FINAL_DIR)/6_final.odb CLOCK_DIR=$(FINAL_DIR) \
@@ -240,6 +247,9 @@ test-checks:
 	grep -E "FAIL channel A: 9 gcells over capacity" $(TESTS)/congestion.txt
 	! $(MAKE) --no-print-directory check-size SIZE_REPORT=tests/cases/size_over.txt
 	! $(MAKE) --no-print-directory check-size SIZE_REPORT=tests/cases/size_unparsed.txt
+	sed 's/sg13g2_nand2_1 /sg13g2_nor2_1 /' $(BUILD)/synth/h2dp_synth.v > $(TESTS)/synth_changed.v
+	! scripts/check_synth_proved.sh $(TESTS)/synth_changed.v signoff/rtl_proved_synth.sha256 > $(TESTS)/synth_proved.txt
+	grep -E "^FAIL synthesized netlist" $(TESTS)/synth_proved.txt
 	! scripts/known_miss.sh floorplan true
 	! scripts/known_miss.sh unlisted_check false
 	! scripts/recorded_status.sh $(TESTS)/no_such.status
