@@ -106,3 +106,13 @@ One row per flow run that decided something. Figures are from the slow corner (1
      - 0 router violations, 0 antenna violations; sign-off drc, routing and lvs clean
      - 1,505,067 (global route)
      - ``run09.rst``
+   * - 10
+     - commit ``abaca28`` (run 9's stages to detailed routing, then the ECO, final stage and sign-off of ``87dbafd``)
+     - GDS (ECO kept), whole sign-off in both modes
+     - -0.623 (routed, before the ECO, scaled extraction), -0.019 (after the ECO), -0.019 (sign-off, 1 endpoint)
+     - sign-off: 1 endpoint, -0.019
+     - -0.095 (after the ECO, fast); -0.004 / -0.068 / -0.095 (sign-off, slow / typical / fast)
+     - 0 (run 9's route)
+     - 0 router violations; sign-off antenna 7 nets, drc, routing and lvs clean
+     - 1,507,700 (sign-off cell area)
+     - ``run10.rst``
