@@ -367,6 +367,14 @@ proc eco_settle {routed rounds} {
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -droute_end_iter 30
+
+    # A rerouted clock net can break the antenna ratio again (run 12: a
+    # leaf net of clk_link at 464 on Metal3), and diodes need free sites
+    remove_fillers
+    set antennas [eco_antennas 4]
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    if {$antennas} { puts "eco: round $round: $antennas antenna violations left after repair" }
   }
 }
 
