@@ -126,6 +126,7 @@ detailed_placement
 foreach inst $kept { $inst setPlacementStatus PLACED }
 set worst 0
 set worst_name ""
+set far {}
 dict for {name at} $changed_at {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} continue
@@ -136,21 +137,13 @@ dict for {name at} $changed_at {
     set worst $moved
     set worst_name $name
   }
-}
-puts "eco: largest legalization move of a new or changed cell [format %.1f $worst] um ($worst_name)"
-set far 0
-dict for {name at} $changed_at {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} continue
-  lassign [$inst getLocation] x y
-  lassign $at x0 y0
-  set moved [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
   if {$moved > 30.0} {
-    incr far
-    puts "eco: [$inst getName] ([[$inst getMaster] getName]) legalized [format %.1f $moved] um from where repair put it"
+    lappend far "eco: $name ([[$inst getMaster] getName]) legalized [format %.1f $moved] um from where repair put it"
   }
 }
-puts "eco: $far new or changed cells legalized more than 30 um away"
+puts "eco: largest legalization move of a new or changed cell [format %.1f $worst] um ($worst_name)"
+if {[llength $far]} { puts [join $far "\n"] }
+puts "eco: [llength $far] new or changed cells legalized more than 30 um away"
 
 # Nets on any cell that is new, moved or resized lose their detailed wires
 set touched [dict create]
