@@ -116,3 +116,23 @@ One row per flow run that decided something. Figures are from the slow corner (1
      - 0 router violations; sign-off antenna 7 nets, drc, routing and lvs clean
      - 1,507,700 (sign-off cell area)
      - ``run10.rst``
+   * - 11
+     - commit ``abaca28`` (run 9's floorplan; placement and tree as a two-thread trial, then ``make signoff -o cts`` of ``1d055d2``)
+     - ECO (rejected on hold); stopped before the final stage
+     - +0.662 (placement), +0.406 (clock tree), +0.075 (global route), +0.419 (routed, scaled extraction), +0.440 (rejected ECO)
+     - 0, 0, 0, 0
+     - +0.207 / +0.077 (clock tree); +0.153 / -0.016 (global route); -0.039 (routed); -0.137 (rejected ECO)
+     - 0 (Metal2 50.65%, Metal3 51.66%)
+     - 0 router violations, antenna repair 3, 4, 5, 0
+     - 1,508,401 (global route)
+     - ``run11.rst``
+   * - 12
+     - commit ``abaca28`` (run 10's block, then the second ECO pass, final stage and sign-off of ``2d98aa0``)
+     - GDS (second ECO pass kept), whole sign-off in both modes
+     - -0.019 (before the pass), +0.034 (after the pass), sign-off: met
+     - sign-off: 0
+     - -0.011 (after the pass, fast); sign-off -0.011 (fast, 2 endpoints)
+     - 0 (run 9's route)
+     - 0 router violations; sign-off antenna 1 net, drc, routing and lvs clean
+     - 1,508,800 (sign-off cell area)
+     - ``run12.rst``
