@@ -48,11 +48,13 @@ Runs
        after it must move with it. The power check runs it again with ``+rx_ns=13.333``.
      - C2, throughput, power activity, blank-line offset
    * - ``test=resets``
-     - Link reset alone in mid-line with a read header held valid through it, receive reset alone with
-       register accesses during it, then minimum-length link and receive resets at 0 and 3 link clocks
-       after an ACR change. ``H_SIZE`` and ``ACR_N`` are read back after the link reset, ``ACR_N`` and
-       ``ACR_CTS`` after each swept reset, and the MSA and TU fill are checked in the frames that follow.
-     - L3, C4 (in part)
+     - Link reset alone in mid-line with a read header held valid through it, then minimum-length link
+       and receive resets at 0 and 3 link clocks after an ACR change, and last a receive reset alone in
+       mid-audio with register accesses during it. ``H_SIZE`` and ``ACR_N`` are read back after the link
+       reset, ``ACR_N`` and ``ACR_CTS`` after each swept reset, and the MSA and TU fill are checked in
+       the frames that follow. The source sends no ACR or audio after the last reset, so Maud stays 0,
+       and no timestamp SDP may come before the first MSA after it. At least one must follow that MSA.
+     - L3, C4 (in part), timestamp after reset
    * - ``test=config``
      - ``clk_rx`` at 13.333 ns and a random start. Reset values of all 22 registers, error and framing
        cases (a new header in the middle of a write and a write to the read-only ``PACKETS_DROPPED``
@@ -196,6 +198,10 @@ of the last active line. The tolerance is one receive clock (the blank entry's p
 clock early or late) plus 3 link clocks for the pointer crossing, which is 4.8 link clocks at 4K60 against a
 line of 1,000.1. The rule is not applied during a disruption or while the source changes format.
 
+A reset empties the timestamp stream of the SDP unit, and a timestamp becomes ready again only with an
+MSA or a change of Maud. After the last reset of the resets run the source sends no ACR, so CTS is 0,
+which gives Maud 0, and the first timestamp after the reset must follow the first MSA.
+
 The deskew steps of the config run leave the deskew search little room. With a marker every 5 words and one
 channel a word late, every gap between marker groups is 3 words, just over the 2 quiet words (``DEPTH``)
 that a search waits for, so the search must start in the gaps as they come.
@@ -268,9 +274,83 @@ built at -O0) and every case failed with its line.
 Results
 -------
 
-Signoff run of 2026-12-25, 21:35 to 21:47 UTC on eight cores, on the RTL with the ``rx_pixel_align``
-rotation copies, the reset distribution, the line check, the part-window rate check and
-``PACKETS_DROPPED`` (the RTL of the commit that brought the last three in):
+Signoff run of 2026-12-26, 00:39 to 01:05 UTC on two cores (``build/so_mutants``), with the receive reset
+of the resets run moved to the end of the run, in mid-audio, and the timestamp check after it. The RTL
+was not changed for it:
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  bench        13 of 13 items passed, 356 s
+           note: the runs took 49 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 375 s
+           note: 64 points in constant functions, or in code that constants switch off, are not counted
+   PASS  mutants      2 of 2 items passed, 1526 s
+           note: survivor 11 (all): rtl/sync_bit.sv:13: u_acr_crossing.u_req_sync.q inverted
+           note: survivor 16 (all): rtl/rx_pixel_align.sv:231: u_island.in_valid stuck at 1 in 'in_valid && pixel_armed', in the logic of u_pixel_align.pixel_here
+           note: survivor 28 (all): rtl/link_packer.sv:396: bit 1 of a constant inverted in 'if (line_ends) begin', in the logic of u_packer.hold_next (Yosys's $mux, pin B, bit 1 of 2)
+           note: control: set aside by rule, without proof, and redrawn: 97, 103. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 95 (control): rtl/rx_timing.sv:131: u_timing.event_valid is never reset
+   figures: bench_pixels_per_rx_clock=8
+   SIGNOFF PARTIAL h2dp (not signed off): 4 passed; not applicable: lock; not run: gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+The report gives 27 of 30 caught in the main draw (90 %, 2 others proved equivalent) and 19 of 20 in the
+control draw (95 %, 1 proved equivalent, 2 set aside), with lines at 98.86 % and branches at 97.65 %.
+Mutant 24, ``u_link_any_reset.g_copy[2].stage3`` stuck at 1, failed the resets run with ``timestamp SDP
+(Maud 0) before the first MSA after the receive reset``. The lock check had nothing to compare in this
+worktree, and ``--only`` left the other checks out. The runs took 49 s together (``rtl_simulation_s``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Simulated
+     - Wall time
+   * - ``test=workload``
+     - pass, ``pixels_per_rx_clock`` 8.000
+     - 0.92 ms
+     - 3.8 s
+   * - ``test=resets``
+     - pass
+     - 2.16 ms
+     - 8.8 s
+   * - ``test=config,rx_ns=13.333,random_start,...,seed+11``
+     - pass
+     - 0.08 ms
+     - 0.3 s
+   * - ``test=islands``
+     - pass
+     - 0.71 ms
+     - 2.8 s
+   * - ``test=formats``
+     - pass
+     - 3.65 ms
+     - 11.6 s
+   * - ``test=rates``
+     - pass
+     - 2.38 ms
+     - 5.8 s
+   * - ``test=deskew,random_start,...,seed+5``
+     - pass
+     - 1.13 ms
+     - 4.3 s
+   * - ``test=fifo``
+     - pass
+     - 1.96 ms
+     - 7.6 s
+   * - ``test=scramble``
+     - pass
+     - 1.13 ms
+     - 4.3 s
+
+The clock items pass with 7.407 ns on ``clk_link`` and 13.33, 13.47 and 53.93 ns on ``clk_rx``.
+
+The run before, of 2026-12-25, 21:35 to 21:47 UTC on eight cores, was on the RTL with the
+``rx_pixel_align`` rotation copies, the reset distribution, the line check, the part-window rate check
+and ``PACKETS_DROPPED`` (the RTL of the commit that brought the last three in), with the bench before the
+timestamp check:
 
 .. code-block:: text
 
@@ -284,12 +364,12 @@ rotation copies, the reset distribution, the line check, the part-window rate ch
          control: 95 % (at least 70), 19 of 20 caught
    figures: bench_pixels_per_rx_clock=8
 
-The runs took 57 s together (``rtl_simulation_s``). The survivors are those of the table below: the
-``sync_bit`` inversion in the ACR crossing, the ``in_valid`` term of ``pixel_here``, the release flop of
-``link_sdp_rst_n`` stuck at 1, the constant bit of ``hold_next`` in ``link_packer``, and in the control
-draw ``event_valid`` without reset.
+The runs took 57 s together in that run. Its survivors were the four of the main draw in the tables
+under Mutants (the ``sync_bit`` inversion in the ACR crossing, the ``in_valid`` term of ``pixel_here``,
+the release flop of ``link_sdp_rst_n`` stuck at 1 and the constant bit of ``hold_next`` in
+``link_packer``) and, in the control draw, ``event_valid`` without reset.
 
-The run before, ``build/so`` of 2026-12-25, 19:53 to 20:20 UTC on two cores, was on the RTL with the line
+The run of 2026-12-25, 19:53 to 20:20 UTC on two cores (``build/so``), was on the RTL with the line
 check, the part-window rate check and ``PACKETS_DROPPED`` but without the rotation copies and the reset
 distribution:
 
@@ -299,63 +379,17 @@ distribution:
          all: 90 % (at least 85), 27 of 30 caught (2 others proved equivalent, 1 set aside)
          control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 2 set aside)
 
-The lock check had nothing to compare in this worktree, so it did not run.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Result
-     - Simulated
-     - Wall time
-   * - ``test=workload``
-     - pass, ``pixels_per_rx_clock`` 8.000
-     - 0.92 ms
-     - 4.0 s
-   * - ``test=resets``
-     - pass
-     - 2.16 ms
-     - 9.0 s
-   * - ``test=config,rx_ns=13.333,random_start,...,seed+11``
-     - pass
-     - 0.08 ms
-     - 0.3 s
-   * - ``test=islands``
-     - pass
-     - 0.71 ms
-     - 2.8 s
-   * - ``test=formats``
-     - pass
-     - 3.65 ms
-     - 10.8 s
-   * - ``test=rates``
-     - pass
-     - 2.38 ms
-     - 6.1 s
-   * - ``test=deskew,random_start,...,seed+5``
-     - pass
-     - 1.13 ms
-     - 4.5 s
-   * - ``test=fifo``
-     - pass
-     - 1.96 ms
-     - 7.8 s
-   * - ``test=scramble``
-     - pass
-     - 1.13 ms
-     - 4.7 s
-
-The clock items pass with 7.407 ns on ``clk_link`` and 13.33, 13.47 and 53.93 ns on ``clk_rx``.
-
 Run time
 ~~~~~~~~
 
 The switch to 1080p50 adds 0.80 ms to the formats run, and the earlier switches now come back sooner
 because video stops within a line or two part windows, so the run is 3.65 ms against 3.13 ms. The islands
 run no longer waits a frame after each of its first two staging rows, 0.71 ms against 0.92 ms. The runs
-took 50 s together (``rtl_simulation_s``) in the run above, and the previous bench and RTL took 52 s on
-the same two cores the same day, which is within the spread of the machine. The 40 s budget is still not
-met. That makes mutants slow but fails no check.
+took 50 s together (``rtl_simulation_s``) in the run of 19:53, and the previous bench and RTL took 52 s on
+the same two cores the same day, which is within the spread of the machine. The receive reset that now
+ends the resets run replaces the one in its middle, so the run stays at 2.16 ms, and the runs took 49 s
+in the run of 00:39 on two cores. The 40 s budget is still not met. That makes mutants slow but fails no
+check.
 
 Most of that time is spent in the design rather than in the bench. A perf profile of the formats run puts
 about 90% of the simulator time in the design's logic and in Verilator's trigger and active-region evaluation,
@@ -370,10 +404,11 @@ machine more than the bench. The 40 s budget cannot be met by bench changes alon
 Mutants
 ~~~~~~~
 
-The draw of the RTL with the line check, the part-window rate check and ``PACKETS_DROPPED`` is the
-draw of ``abaca28``: 27 of 30 caught in the main draw and 19 of 20 in the control draw, with the same
-four survivors. No mutant fell in the new logic. The two control survivors of the ring-buffer
-``link_steer`` draw were caught in the round before:
+The main draw caught 27 of 30 mutants on the RTL with the line check, the part-window rate check and
+``PACKETS_DROPPED`` (the run of 19:53), and 26 of 30 once the rotation copies and the reset distribution
+were in (the run of 21:35). The new survivor is the release flop of ``link_sdp_rst_n`` stuck at 1, which
+the resets run now catches. The control draw caught 19 of 20 throughout, and the two control survivors of
+the ring-buffer ``link_steer`` draw were caught in the round before that:
 
 .. list-table::
    :header-rows: 1
@@ -381,19 +416,26 @@ four survivors. No mutant fell in the new logic. The two control survivors of th
    * - Draw
      - Ring-buffer ``link_steer``
      - ``abaca28``
-     - This RTL
+     - Line and rate checks, ``PACKETS_DROPPED``
+     - Rotation copies, reset distribution
+     - Timestamp check after reset
    * - all (bar 26 of 30)
      - 27 caught
      - 27 caught
+     - 27 caught
+     - 26 caught
      - 27 caught
    * - control (bar 14 of 20)
      - 17 caught
      - 19 caught
      - 19 caught
+     - 19 caught
+     - 19 caught
 
 Each survivor was read from its mutant and answered with a check at the ports where the specification
-gives one. The two new checks were first run by hand on a copy of ``rtl/`` with the mutant edited in
-(``tb/mutants/*.sed`` hold the edits), where each fails, and on the unchanged RTL, where every run passes.
+gives one. Every new check was first run by hand on a copy of ``rtl/`` with the mutant edited in
+(``tb/mutants/*.sed`` hold the edits), where it fails, and on the unchanged RTL, where every run passes.
+The copies were built with the Verilator command of ``make test-bench-checks`` on cores 12 and 13.
 
 .. list-table::
    :header-rows: 1
@@ -401,6 +443,16 @@ gives one. The two new checks were first run by hand on a copy of ``rtl/`` with 
 
    * - Mutant
      - Check that catches it
+   * - ``reset_sync.sv:34``, release flop of ``link_sdp_rst_n`` stuck at 1, so ``u_sdp`` and the read
+       sides of the audio and SDP FIFOs are never reset
+     - resets run, the last receive reset. The source sends no ACR after it, so CTS and Maud stay 0, and
+       the first timestamp SDP after the reset must follow the first MSA. Without its reset ``u_sdp`` keeps
+       the old Maud in its timestamp copy, Maud falling to 0 in the reset makes a timestamp ready, and it
+       goes out as soon as video starts again. The run fails with ``timestamp SDP (Maud 0) before the
+       first MSA after the receive reset`` (``sdp_no_reset.sed``). The check that a timestamp does follow
+       that MSA fails with ``no timestamp SDP after the MSA that followed the receive reset`` when
+       ``msa_start`` no longer makes a timestamp ready (``msa_no_timestamp.sed``, an edit of ours, not a
+       drawn mutant).
    * - control, ``link_packer.sv:369``, load of the blank-line offset inverted
      - workload run, the blank-line cadence rule with a threshold change during the next-to-last active
        line. The groups in vertical blanking then keep the offset of the next-to-last line, and the first
@@ -433,7 +485,7 @@ gives one. The two new checks were first run by hand on a copy of ``rtl/`` with 
    * - control, ``rx_packet.sv:97``, a full audio staging buffer taken as free
      - islands run, the sixth full audio packet of a row must be dropped whole
 
-The rows after the first two are from earlier rounds. The survivors that stay are:
+The rows after the first three are from earlier rounds. The survivors that stay are:
 
 .. list-table::
    :header-rows: 1
@@ -445,39 +497,54 @@ The rows after the first two are from earlier rounds. The survivors that stay ar
      - The link side then takes a value in its first clock after reset and on every request toggle, and
        the source takes its acknowledge at once. Toggles are at least 2 receive clocks apart and
        ``clk_link`` is faster, so every toggle still arrives, and ACR values change at most once a packet
-       (4 receive clocks), so the registers and Maud end up the same. The crossing only hangs when the
-       receive side leaves reset and toggles before the link side leaves it, which needs ``clk_link``
-       slower than ``clk_rx`` or stopped while the resets release.
+       (4 receive clocks), so the registers and Maud end up the same. The crossing only hangs when its
+       receive side leaves reset and toggles before its link side. Both sides are released by the AND of
+       the two resets, the link side at its third ``clk_link`` edge (within 22.2 ns) and the receive side
+       at its third ``clk_rx`` edge (more than 26.7 ns at 75 MHz), whichever reset rises last. The other
+       order needs ``clk_link`` slower than ``clk_rx`` or stopped at the release. The interface
+       specification (Clocks) has ``clk_link`` at 135 MHz from the chip PLL and ``clk_rx`` at 75 MHz at
+       most, the integration notes (Resets) keep both resets low until ``clk_link`` is stable, and only
+       ``clk_rx`` is ever specified to stop.
    * - ``rx_pixel_align.sv:231``, ``in_valid`` taken as 1 in the countdown to the first pixel
      - It adds a blank line start only in the first cycle after the stream valid falls, and only if the
-       countdown ends in that cycle. The valid falls only with an alignment loss. Its flush makes the video
-       FIFO drop blank entries until the next frame start, and the loss also restarts the Mvid window, so
-       the packer leaves video and drains whatever it pops.
+       countdown ends in that cycle. The stream valid falls only when an aligner loses lock, because the
+       deskew unit drops its valid with any lock level (design plan, rx_deskew), or in a receive reset,
+       which clears this unit too. The extra entry needs the output register, the FIFO write and the
+       pointer crossing, so it reaches the link several receive clocks after ``ALIGN_LOST``, which has
+       restarted the Mvid measurement by then. With ``mvid_ready`` low the packer leaves video at the line
+       boundary where it would pop the entry, and pops it without a group. The flush that the
+       loss starts then empties the video FIFO, and the writer takes nothing before the next frame start.
+       An alignment loss timed to end the countdown in that cycle only changes which entries the link
+       pops unseen.
    * - ``link_packer.sv:396``, the hold after a shown line 3 clocks instead of 1
-     - The next line-start pop, and with it BE, comes 2 link clocks later when the next line is already
-       waiting with its threshold met. BE comes 6 link clocks after the last data clock of a line at the
-       earliest, so the 2 extra clocks show only with a horizontal blanking under about 8 link clocks
-       (36 characters at 75 MHz). The narrowest standard blanking, 80 pixels of CVT-RB v2 at 4K60, gives
-       about 20. With a waiting entry and a longer blanking only the pop moves, and the groups keep
-       their place.
-   * - ``reset_sync.sv:34``, release flop of ``link_sdp_rst_n`` stuck at 1, so ``u_sdp`` and the read
-       sides of the audio and SDP FIFOs are never reset
-     - Every reset is followed by a flush, because the packer is not ready for video after it. The flush
-       clears both FIFO read sides and the entries, fills and readiness of ``u_sdp`` before the packer can
-       enter video, and SDPs are sent only in video. What the flush leaves (phase, choice, the timestamp
-       flag) either runs out within three clocks or is set again by the Maud measurement before video.
+     - The next line-start pop comes 2 link clocks later when the next entry is already waiting as a shown
+       line ends. BE moves with it only if the next line's threshold is met by then as well. BE comes 6
+       link clocks after the last data clock of a line at the earliest, so that needs a horizontal
+       blanking under about 8 link clocks (36 characters at 75 MHz). ``rx_timing`` is specified for the
+       CEA-861 and VESA DMT progressive formats (design plan, rx_timing, Limits), whose narrowest
+       blanking, the 160 pixels of reduced blanking, is about 36 link clocks at 75 MHz, and even the 80
+       pixels of CVT reduced blanking v2 give about 20 at 4K60. With a threshold just under the blanking
+       (design plan, link_packer, Threshold) the entry can be waiting, but BE then waits for the
+       threshold's words and only the pop moves. That moves ``active_offset``, and with it the groups of
+       the blank lines, by 2 link clocks, less than the receive clock and three link clocks by which any
+       pop already varies with the pointer crossing (see the checking rules). A scratch run of the
+       workload with the threshold held at 69 of the 70 words of 4K60 blanking passed on the mutant as
+       it does on the RTL.
    * - control, ``rx_timing.sv:131``, ``event_valid`` without reset
      - It is loaded from ``in_valid_q``, which its reset clears, at every ``clk_rx`` edge. The receive
        side leaves reset 3 ``clk_rx`` edges after the release, also when ``clk_rx`` was stopped during
-       it, so the flop is 0 before anything reads it. Only ``test_mode``, where a reset acts without its
-       synchronizer, could show it.
+       it (interface specification, Resets), so the flop is 0 before anything reads it. Only a reset in
+       ``test_mode`` with ``clk_rx`` stopped from before the assertion until after the release could show
+       it, since the reset then acts without its synchronizer. ``test_mode`` is 0 in function and must
+       not change while the block runs in function (integration notes, Test), and while it is high both
+       SRAM ports are idle, so no video reaches the link.
 
 Coverage
 ~~~~~~~~
 
-All runs together reach 98.9 % of the lines (2,695 of 2,726) and 97.7 % of the branches (957 of 980)
-in the run of 21:35, so no exclusion is needed. ``coverage/uncovered.txt`` lists the rest, the points of
-the 19:53 run less one in ``link_packer``:
+All runs together reach 98.9 % of the lines (2,699 of 2,730) and 97.7 % of the branches (957 of 980)
+in the run of 00:39, as they did in the run of 21:35, so no exclusion is needed.
+``coverage/uncovered.txt`` lists the rest, the points of the 19:53 run less one in ``link_packer``:
 
 * ``link_packer``: drained lines (no run drains an entry, because every way out of video in the bench also
   flushes the FIFOs), leaving video while a line waits for ``line_ready``, a group due at
@@ -605,5 +672,5 @@ Not covered
   edge, so the first line of a new format always closes one line later, and the flop that keeps such a
   departure from being lost at the frame end is never needed.
 * The saturation of ``PACKETS_DROPPED`` at 0xFFFF, as for the other counters.
-* The three survivors of the mutant draw and one of the control draw (see the results), which no test
-  within the interface specification can see at the ports.
+* The three survivors of the main mutant draw and the one of the control draw (see Mutants), which no
+  test within the specification can see at the ports.

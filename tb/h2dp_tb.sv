@@ -1230,6 +1230,7 @@ module h2dp_tb;
   int          infoframe_sdps;
   int          last_maud;
   bit          maud_any;
+  bit          timestamp_after_msa;
   int          maud_pair;
   int          maud_pair_previous;
   bit          avmute_known;
@@ -1530,6 +1531,7 @@ module h2dp_tb;
       end
     end
     msa_count++;
+    timestamp_after_msa = 1'b0;
     if (!video_on) return;
     f = formats[frame_format];
     for (int l = 0; l < 3; l++) begin
@@ -1615,6 +1617,7 @@ module h2dp_tb;
         if (!(i < 3 || (i >= 4 && i < 7)) && db[i] != 8'd0) fail("timestamp SDP reserved byte not zero");
       end
       timestamps++;
+      if (timestamp_after_msa) fail($sformatf("timestamp SDP (Maud %0d) before the first MSA after the receive reset", maud));
       if (maud_any) begin
         if (!maud_in_range(maud, maud_pair) && !(maud_pair_previous >= 0 && maud_in_range(maud, maud_pair_previous))
             && !(disrupt_ok && maud == 0)) begin
@@ -2765,6 +2768,19 @@ module h2dp_tb;
     set_control({16'd0, 8'd16, 3'd0, scramble, 4'b0001});
   endtask
 
+  // The source sends no ACR or audio sample packet from here on, queued ones included
+  task automatic stop_audio();
+    packet_t kept [$];
+    send_acr = 1'b0;
+    audio_per_line_x100 = 0;
+    audio_accumulator = 0;
+    maud_any = 1'b0;
+    foreach (packet_queue[i]) begin
+      if (packet_queue[i].header[7:0] != 8'h01 && packet_queue[i].header[7:0] != 8'h02) kept.push_back(packet_queue[i]);
+    end
+    packet_queue = kept;
+  endtask
+
   task automatic expect_recovery(input string what, input longint idle_before);
     wait_frames(1, 10);
     if (vbid_nvs_count == idle_before) fail($sformatf("%s: the link did not return to the idle pattern", what));
@@ -2777,6 +2793,8 @@ module h2dp_tb;
     longint idle_before;
     logic [31:0] value;
     int length;
+    int timestamps_before;
+    int line_end;
     av_content(0);
     bring_up(FMT_UHD60, 1'b1, 1);
 
@@ -2793,19 +2811,6 @@ module h2dp_tb;
     clear_events();
     video_control(1'b1);
     expect_recovery("link reset", idle_before);
-
-    // Receive reset alone, registers usable during it
-    idle_before = vbid_nvs_count;
-    begin_disruption();
-    rst_rx_n = 1'b0;
-    cfg_write(REG_IRQ_ENABLE, 32'h0000_0003);
-    expect_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h3, "IRQ_ENABLE written during a receive reset");
-    expect_register(REG_STATUS, 32'h0000_FF3F, 32'h0, "STATUS during a receive reset");
-    expect_register(REG_MVID, 32'hFFFF_FFFF, 32'h0, "MVID during a receive reset");
-    rst_rx_n = 1'b1;
-    expect_register(REG_CONTROL, 32'hFFFF_FFFF, control_value, "CONTROL kept through a receive reset");
-    cfg_write(REG_IRQ_ENABLE, 32'h0000_0001);
-    expect_recovery("receive reset", idle_before);
 
     // Minimum-length resets, link then receive, at a sweep of offsets from the ACR change
     for (int step = 0; step < sweep_count; step++) begin
@@ -2827,6 +2832,29 @@ module h2dp_tb;
       expect_register(REG_ACR_CTS, 32'hF_FFFF, pairs[acr_pair].cts, "ACR_CTS after a reset during its crossing");
       maud_pair_previous = -1;
     end
+
+    // Receive reset alone in mid-audio, registers usable during it. The source
+    // sends no ACR or audio from then on, so Maud stays 0 and the first
+    // timestamp after the reset waits for the first MSA.
+    idle_before = vbid_nvs_count;
+    timestamps_before = timestamps;
+    begin_disruption();
+    rst_rx_n = 1'b0;
+    stop_audio();
+    timestamp_after_msa = 1'b1;
+    line_end = ring_write[0];
+    cfg_write(REG_IRQ_ENABLE, 32'h0000_0003);
+    expect_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h3, "IRQ_ENABLE written during a receive reset");
+    expect_register(REG_STATUS, 32'h0000_FF3F, 32'h0, "STATUS during a receive reset");
+    expect_register(REG_MVID, 32'hFFFF_FFFF, 32'h0, "MVID during a receive reset");
+    // Hold the reset until the line already in the source ring has gone out,
+    // since it may carry an ACR packet
+    while (ring_read[0] < line_end) @(posedge clk_rx);
+    rst_rx_n = 1'b1;
+    expect_register(REG_CONTROL, 32'hFFFF_FFFF, control_value, "CONTROL kept through a receive reset");
+    cfg_write(REG_IRQ_ENABLE, 32'h0000_0001);
+    expect_recovery("receive reset", idle_before);
+    if (timestamps == timestamps_before) fail("no timestamp SDP after the MSA that followed the receive reset");
     finish_run();
   endtask
 
@@ -3199,6 +3227,7 @@ module h2dp_tb;
     infoframe_sdps = 0;
     last_maud = 0;
     maud_any = 1'b0;
+    timestamp_after_msa = 1'b0;
     maud_pair = 0;
     maud_pair_previous = -1;
     avmute_known = 1'b0;

@@ -85,7 +85,7 @@ It runs `signoff run signoff/h2dp.toml --only lock,design,bench,mutants,coverage
 - The floorplan check now holds the channels to the plan's content (the facing SRAMs' write and capture registers, their clock gates, ties, and the buffers, hold cells and diodes of nets with a pin there). Run 12's block has 147 other cells there, run 13's trial placement 6; nothing yet keeps repair buffers of other nets out of the channels after global placement (listed as `floorplan`).
 - Global placement stops with RSZ-2008 on this RTL, an internal error of the resizer's rebuffering, first at a reset copy's driver and then at a reset port's buffer. The reset synchronizers' nets are now kept out of the placer's repair, and their recovery paths out of its timing (run 13, trial H).
 - The rtl check is a `tool:` row: signoff 1.6d passes run 8's final netlist and fails run 12's, whose registers it names have the same cones (runs/run13.rst). Its stand-in, `make check-synth-proved`, holds the synthesized netlist to the one that run 8's check proved, and fails on the RTL of `4ef68dd` until a run's rtl check proves it (listed as `synth_proved`).
-- On the RTL of `f13b412` and `d0f69a2` the mutant draw keeps 26 of 30 (the bar) and 19 of 20 in control. One survivor sticks the release flop of the link-side SDP reset at 1; the verification plan says why no test at the ports sees each survivor, which is an argument, not a proof.
+- With the bench of this commit the mutant draw catches 27 of 30 (bar 26) and 19 of 20 in control (bar 14), in a signoff run of bench, coverage and mutants on two cores (verification plan, Results). The release flop of the link-side SDP reset stuck at 1 is now caught by a receive reset in mid-audio at the end of the resets run. The four that stay are argued in the verification plan from the specification (clock order at reset release, alignment loss timing, the smallest blanking of the named formats, `test_mode`); an argument is not a proof.
 - At global route, trial H (RTL of `4ef68dd`) missed setup by 1.238 ns at three `u_rate` endpoints: two clock-gate enables behind a 21-stage ripple decode of `window_count`, whose gates' clock arrives 0.9 ns ahead of the launching register's. The window end and part-window end are registered one count ahead since `d0f69a2` (proved equal, `make proof-link-rate`), which has not been through layout.
 - The bench runs take 49 to 76 s together depending on the machine's load, above the 40 s aim; a profile puts about 90% of the time in the design's gated-clock evaluation (verification plan, Run time). CI took 35 minutes on the last landing, against the 20-minute aim.
 - `make test-eco-checks` ran once as a target on run 8's ECO database; its checks failed on it through three reroute rounds, but the run was stopped before the accept check to land (run 13 record), so the target has not passed as a whole.
