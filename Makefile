@@ -323,7 +323,7 @@ test-checks:
 # ECO_BAD_ODB and ECO_BAD_SDC name its 5_4_eco_routed.odb and 5_route.sdc
 ECO_TEST := $(PROJECT)/$(TESTS)/eco
 ECO_TEST_BASE := $(ECO_TEST)/results/ihp-sg13g2/h2dp/base
-test-eco-checks:
+test-eco-checks: platform
 	test -f "$(ECO_BAD_ODB)" && test -f "$(ECO_BAD_SDC)" || { echo "ECO_BAD_ODB and ECO_BAD_SDC must name files"; exit 1; }
 	mkdir -p $(ECO_TEST_BASE)
 	cp $(ECO_BAD_ODB) $(ECO_TEST_BASE)/5_4_eco_routed_in.odb
