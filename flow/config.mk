@@ -74,6 +74,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 600 -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -apply_ndr none
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_gate_split.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 

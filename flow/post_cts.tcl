@@ -1,5 +1,7 @@
 # After the clock tree: constraints with the tree's arrivals, then repair
 
+source $::env(PROJECT_DIR)/flow/clock_root.tcl
+
 # The port budgets follow the mean arrival of each clock once the tree exists
 set ::clock_tree_built 1
 read_sdc $::env(H2DP_SDC)

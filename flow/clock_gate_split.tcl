@@ -1,0 +1,101 @@
+# Clock gates whose registers are spread over the die get a copy per region
+#
+# The tree builder pads every branch of clk_link to its deepest one, and on
+# run 13's trial J that was the gated tree of u_steer/g_group[0], whose 192
+# registers spread from x = 891 to 2,376 um: 1.0 ns from the gate to the
+# farthest flop, behind a gate of drive 1. Each copy shares the enable, test
+# enable and clock of the gate and drives the registers of one region, so
+# that the builder starts each gated tree next to its registers.
+
+# Hooks are sourced inside a procedure, so the settings that the procedures
+# below read are global
+set ::split_span 500.0
+set ::split_min_loads 16
+set split_gates 0
+set split_copies 0
+set ::split_dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set block [ord::get_db_block]
+
+proc split_point {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  return [list [expr {$x / double($::split_dbu)}] [expr {$y / double($::split_dbu)}]]
+}
+
+proc split_box {loads} {
+  set xs [lmap load $loads {lindex [split_point $load] 0}]
+  set ys [lmap load $loads {lindex [split_point $load] 1}]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# Halve along the longer side at the median until each part is small
+proc split_regions {loads} {
+  lassign [split_box $loads] x0 y0 x1 y1
+  if {($x1 - $x0) + ($y1 - $y0) <= $::split_span || [llength $loads] < 2 * $::split_min_loads} {
+    return [list $loads]
+  }
+  set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
+  set sorted [lsort -real -index 0 [lmap load $loads {list [lindex [split_point $load] $axis] $load}]]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 1}]
+  set high [lmap entry [lrange $sorted $half end] {lindex $entry 1}]
+  return [concat [split_regions $low] [split_regions $high]]
+}
+
+proc split_centre {loads} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign [split_point $load] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {int($sum_x / [llength $loads] * $::split_dbu)}] [expr {int($sum_y / [llength $loads] * $::split_dbu)}]]
+}
+
+set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {
+  list [[$inst getMaster] getName] $inst
+}] {sg13g2_slgcp_*}]
+
+foreach entry $gates {
+  set gate [lindex $entry 1]
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set loads [lsearch -all -inline -not -exact [$output getITerms] [$gate findITerm GCLK]]
+  if {[llength $loads] < $::split_min_loads} continue
+  lassign [split_box $loads] x0 y0 x1 y1
+  set span [expr {($x1 - $x0) + ($y1 - $y0)}]
+  if {$span <= $::split_span} continue
+
+  set regions [split_regions $loads]
+  if {[llength $regions] < 2} continue
+  incr split_gates
+  set name [$gate getName]
+  set base [regsub {/u_cell$} $name ""]
+  puts [format "clock gate split: %s, %d loads over %.0f um, %d regions" $name [llength $loads] $span [llength $regions]]
+
+  # The first region keeps the gate, each other one gets a copy
+  $gate setLocation {*}[split_centre [lindex $regions 0]]
+  set index 0
+  foreach region [lrange $regions 1 end] {
+    incr index
+    incr split_copies
+    set copy [odb::dbInst_create $block [$gate getMaster] "$base/copy_$index/u_cell"]
+    foreach iterm [$gate getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getName] eq "GCLK"} continue
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+    set copy_net [odb::dbNet_create $block "[$output getName]_copy_$index"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach load $region {
+      $load disconnect
+      $load connect $copy_net
+    }
+    $copy setLocation {*}[split_centre $region]
+    $copy setPlacementStatus PLACED
+  }
+}
+puts "clock gate split: $split_gates gates, $split_copies copies"
+if {$split_copies} { detailed_placement }
