@@ -83,8 +83,25 @@ slack-correlation: $(CORRELATION_WORK)/grt.csv $(CORRELATION_WORK)/signoff.csv
 	  --out $(CORRELATION_DIR)/slack_correlation \
 	  --label "$(notdir $(CORRELATION_GRT_ODB)) global-route estimate against $(notdir $(CORRELATION_FINAL_ODB)) with $(SIGNOFF_PARASITICS)"
 
-margin-table: $(addprefix $(CORRELATION_WORK)/,place.csv cts.csv grt.csv route.csv signoff.csv)
+# Clock insertion of each stage from the clock check: the tree stage and the
+# final block keep theirs, global and detailed route get one here
+CORRELATION_CTS_CLOCK ?= $(BUILD)/cts
+CORRELATION_FINAL_CLOCK ?= $(BUILD)/final
+CORRELATION_CLOCK_STAGES = cts=$(CORRELATION_CTS_CLOCK) grt=$(CORRELATION_WORK)/clock_grt \
+  route=$(CORRELATION_WORK)/clock_route final=$(CORRELATION_FINAL_CLOCK)
+
+$(CORRELATION_WORK)/clock_grt/clock_slow.txt: correlation-force
+	mkdir -p $(dir $@)
+	-$(MAKE) --no-print-directory check-clock CLOCK_ODB=$(CORRELATION_GRT_ODB) CLOCK_DIR=$(dir $@)
+
+$(CORRELATION_WORK)/clock_route/clock_slow.txt: correlation-force
+	mkdir -p $(dir $@)
+	-$(MAKE) --no-print-directory check-clock CLOCK_ODB=$(CORRELATION_ROUTE_ODB) CLOCK_DIR=$(dir $@)
+
+margin-table: $(addprefix $(CORRELATION_WORK)/,place.csv cts.csv grt.csv route.csv signoff.csv) \
+  $(CORRELATION_WORK)/clock_grt/clock_slow.txt $(CORRELATION_WORK)/clock_route/clock_slow.txt
 	$(PYTHON) scripts/margin_table.py \
+	  $(foreach stage,$(CORRELATION_CLOCK_STAGES),--insertion $(word 1,$(subst =, ,$(stage)))=$(word 2,$(subst =, ,$(stage)))/clock_slow.txt:$(word 2,$(subst =, ,$(stage)))/clock_fast.txt) \
 	  "place=placement estimate, ideal clocks=$(CORRELATION_WORK)/place.csv" \
 	  "cts=placement estimate=$(CORRELATION_WORK)/cts.csv" \
 	  "grt=global-route estimate=$(CORRELATION_WORK)/grt.csv" \
@@ -122,6 +139,11 @@ test-correlation:
 	  --signoff "sign-off=OpenRCX=tests/cases/corr_slack_extracted.csv" --out $(CORRELATION_TESTS)/margin_table \
 	  > $(CORRELATION_TESTS)/margin_table.txt 2>&1
 	grep -E "corr_margin_hold_only.csv: no setup endpoints" $(CORRELATION_TESTS)/margin_table.txt
+	! $(PYTHON) scripts/margin_table.py "route=OpenRCX=tests/cases/corr_slack_extracted.csv" \
+	  --signoff "sign-off=OpenRCX=tests/cases/corr_slack_extracted.csv" --out $(CORRELATION_TESTS)/margin_clock \
+	  --insertion cts=tests/cases/corr_clock_no_all.txt:tests/cases/corr_clock_no_all.txt \
+	  > $(CORRELATION_TESTS)/margin_clock.txt 2>&1
+	grep -E "corr_clock_no_all.txt has no 'all' line for clk_link" $(CORRELATION_TESTS)/margin_clock.txt
 	@echo "test-correlation: every correlation script failed on its bad input"
 
 # Fitted wire RC for the platform copy, from the layer RC data of a routed run

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import re
 import sys
 from pathlib import Path
 
@@ -15,12 +16,27 @@ def figures(slacks):
     return worst, total
 
 
+CLOCK_LINE = re.compile(r"^(\S+)\s+(\S+)\s+all\s+(\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s*$")
+
+
+def read_insertion(path, clock):
+    """Insertion (latest arrival) and skew of one clock from a check_clock.tcl report."""
+    for line in Path(path).read_text().splitlines():
+        match = CLOCK_LINE.match(line)
+        if match and match.group(1) == clock:
+            return float(match.group(5)), float(match.group(6))
+    sys.exit(f"margin_table: {path} has no 'all' line for {clock}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("stages", nargs="+", help="NAME=PARASITICS=TABLE for each stage, in flow order")
     parser.add_argument("--signoff", required=True, help="NAME=PARASITICS=TABLE of the reference")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--label", default="")
+    parser.add_argument("--insertion", action="append", default=[],
+                        help="NAME=SLOW_REPORT:FAST_REPORT, check_clock.tcl reports of a stage, in flow order;"
+                             " the last is the reference")
     args = parser.parse_args()
 
     def load(argument):
@@ -110,6 +126,37 @@ def main():
             f"{row['setup_lost']:>12d}{row['hold_lost']:>11d}"
         )
     summary.extend(notes)
+
+    # Clock insertion and skew by stage, slow and fast, against the last report
+    if args.insertion:
+        clock_rows = []
+        for argument in args.insertion:
+            name, _, reports = argument.partition("=")
+            slow, _, fast = reports.partition(":")
+            if not name or not slow or not fast:
+                sys.exit(f"margin_table: {argument!r} is not NAME=SLOW_REPORT:FAST_REPORT")
+            clock_rows.append((name, *read_insertion(slow, clock), *read_insertion(fast, clock)))
+        reference_clock = clock_rows[-1]
+        summary.append(f"{clock} insertion and skew by stage (ns), shifts are the last row minus stage")
+        summary.append(f"{'stage':<8}{'slow ins':>10}{'skew':>8}{'fast ins':>10}{'skew':>8}{'d slow':>9}{'d fast':>9}")
+        clock_lines = [f".. list-table:: {clock} insertion and skew by stage",
+                       "   :header-rows: 1", "",
+                       "   * - Stage", "     - Slow insertion (ns)", "     - Slow skew (ns)",
+                       "     - Fast insertion (ns)", "     - Fast skew (ns)",
+                       f"     - Slow insertion shift to {reference_clock[0]} (ns)",
+                       f"     - Fast insertion shift to {reference_clock[0]} (ns)"]
+        for row in clock_rows:
+            name, slow_insertion, slow_skew, fast_insertion, fast_skew = row
+            slow_shift = reference_clock[1] - slow_insertion
+            fast_shift = reference_clock[3] - fast_insertion
+            summary.append(f"{name:<8}{slow_insertion:>10.3f}{slow_skew:>8.3f}{fast_insertion:>10.3f}{fast_skew:>8.3f}"
+                           f"{slow_shift:>+9.3f}{fast_shift:>+9.3f}")
+            clock_lines += [f"   * - {name}", f"     - {slow_insertion:.3f}", f"     - {slow_skew:.3f}",
+                            f"     - {fast_insertion:.3f}", f"     - {fast_skew:.3f}",
+                            f"     - {slow_shift:+.3f}", f"     - {fast_shift:+.3f}"]
+        args.out.with_suffix(".rst").write_text(args.out.with_suffix(".rst").read_text() + "\n"
+                                                + "\n".join(clock_lines) + "\n")
+
     text = "\n".join(summary) + "\n"
     args.out.with_suffix(".txt").write_text(text)
     print(text, end="")
