@@ -10,6 +10,11 @@
 # Hooks are sourced inside a procedure, so the settings that the procedures
 # below read are global
 set ::split_span 500.0
+# Only clk_link, whose insertion and skew are limited. With the gates of
+# clk_rx split too, trial K2 took 182 hold buffers at global route (run 14,
+# 5) and ended it at -0.837 ns on u_packet's audio write data, which run 14
+# met
+set ::split_clocks {clk_link}
 set ::split_min_loads 16
 set split_gates 0
 set split_copies 0
@@ -57,10 +62,28 @@ set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {
   list [[$inst getMaster] getName] $inst
 }] {sg13g2_slgcp_*}]
 
+# The clock port that a net comes from, through buffers and gates
+proc split_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      foreach input {A CLK} {
+        set term [[$iterm getInst] findITerm $input]
+        if {$term ne "NULL"} { set next [$term getNet] }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
 foreach entry $gates {
   set gate [lindex $entry 1]
   set output [[$gate findITerm GCLK] getNet]
   if {$output eq "NULL"} continue
+  if {[split_source [[$gate findITerm CLK] getNet]] ni $::split_clocks} continue
   set loads [lsearch -all -inline -not -exact [$output getITerms] [$gate findITerm GCLK]]
   if {[llength $loads] < $::split_min_loads} continue
   lassign [split_box $loads] x0 y0 x1 y1
