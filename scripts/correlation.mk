@@ -12,16 +12,29 @@ CORRELATION_RESULTS ?= $(RESULTS)
 CORRELATION_PLACE_ODB ?= $(CORRELATION_RESULTS)/3_place.odb
 CORRELATION_CTS_ODB ?= $(CORRELATION_RESULTS)/4_cts.odb
 CORRELATION_GRT_ODB ?= $(CORRELATION_RESULTS)/5_1_grt.odb
-CORRELATION_ROUTE_ODB ?= $(CORRELATION_RESULTS)/5_route.odb
+# Detailed route's own result, ahead of fill and the ECO stage, which write
+# 5_route.odb
+CORRELATION_ROUTE_ODB ?= $(CORRELATION_RESULTS)/5_2_route.odb
 CORRELATION_FINAL_ODB ?= $(CORRELATION_RESULTS)/6_final.odb
 CORRELATION_SDC ?= constraints/h2dp_func.sdc
 CORRELATION_CLOCK ?= clk_link
-CORRELATION_LAYERS ?= Metal1 Metal2 Metal3 Metal4 Metal5
+# The routed layers: the platform routes signals from Metal2 to Metal5
+CORRELATION_LAYERS ?= Metal2 Metal3 Metal4 Metal5
+# The estimate is read at the slow corner, whose set_layer_rc carries 1.12
+# times the fitted capacitance, as sign-off's slow SPEF carries 1.12 times
+# the nominal extraction (C_UNIT 1.12 PF). The extraction is scaled alike.
+CORRELATION_CAP_SCALE ?= 1.12
 CORRELATION_RCX_RULES ?= $(PLATFORM_COPY)/rcx_patterns.rules
 CORRELATION_CPUS ?= 0-7
 CORRELATION_THREADS ?= 8
-# A sign-off SPEF, when given, replaces OpenRCX on the final database
-SIGNOFF_SPEF ?=
+# Sign-off's SPEFs, when given, replace OpenRCX on the final database: the
+# slow one for setup and the fast one for hold, each read into its corner
+# ahead of the SDC, as sign-off reads them. SIGNOFF_SPEF_DIR is the
+# parasitics folder of a signoff run.
+SIGNOFF_SPEF_DIR ?=
+SIGNOFF_SPEF_SLOW ?= $(if $(SIGNOFF_SPEF_DIR),$(SIGNOFF_SPEF_DIR)/slow_1p08V_125C.spef)
+SIGNOFF_SPEF_FAST ?= $(if $(SIGNOFF_SPEF_DIR),$(SIGNOFF_SPEF_DIR)/fast_1p32V_m40C.spef)
+SIGNOFF_SPEF = $(SIGNOFF_SPEF_SLOW)
 # Another set of set_layer_rc values, sourced after the platform's setRC.tcl
 # by every session
 LAYER_RC ?=
@@ -50,8 +63,8 @@ layer-rc:
 	  OUT=$(CORRELATION_WORK)/layer_rc_measured.csv $(CORRELATION_STA) scripts/layer_rc.tcl)
 	$(PYTHON) scripts/layer_rc.py $(CORRELATION_WORK)/layer_rc_measured.csv \
 	  --vias $(CORRELATION_WORK)/layer_rc_measured.vias.csv --layers "$(CORRELATION_LAYERS)" \
-	  --out $(CORRELATION_DIR)/layer_rc \
-	  --label "$(notdir $(CORRELATION_FINAL_ODB)), set_layer_rc from $(or $(LAYER_RC),$(PLATFORM_COPY)/setRC.tcl), OpenRCX $(notdir $(CORRELATION_RCX_RULES))"
+	  --out $(CORRELATION_DIR)/layer_rc --cap-scale $(CORRELATION_CAP_SCALE) \
+	  --label "$(notdir $(CORRELATION_FINAL_ODB)), set_layer_rc of the slow corner from $(or $(LAYER_RC),$(PLATFORM_COPY)/setRC.tcl), OpenRCX $(notdir $(CORRELATION_RCX_RULES)) times $(CORRELATION_CAP_SCALE)"
 
 # Endpoint slacks per stage. Each table is made once per make run, so
 # slack-correlation and margin-table can share them.
@@ -60,20 +73,22 @@ $(CORRELATION_WORK)/place.csv: correlation-force
 	  OUT=$@ $(CORRELATION_STA) scripts/slack_correlation.tcl)
 
 $(CORRELATION_WORK)/cts.csv: correlation-force
-	$(call correlation_session,$(basename $@).log,ODB=$(CORRELATION_CTS_ODB) PARASITICS=placement PROPAGATED=1 \
+	$(call correlation_session,$(basename $@).log,ODB=$(CORRELATION_CTS_ODB) PARASITICS=placement PROPAGATED=1 CLOCK_TREE_BUILT=1 \
 	  OUT=$@ $(CORRELATION_STA) scripts/slack_correlation.tcl)
 
 $(CORRELATION_WORK)/grt.csv: correlation-force
-	$(call correlation_session,$(basename $@).log,ODB=$(CORRELATION_GRT_ODB) PARASITICS=global_routing PROPAGATED=1 \
+	$(call correlation_session,$(basename $@).log,ODB=$(CORRELATION_GRT_ODB) PARASITICS=global_routing PROPAGATED=1 CLOCK_TREE_BUILT=1 \
 	  OUT=$@ $(CORRELATION_STA) scripts/slack_correlation.tcl)
 
 $(CORRELATION_WORK)/route.csv: correlation-force
-	$(call correlation_session,$(basename $@).log,ODB=$(CORRELATION_ROUTE_ODB) PARASITICS=extract PROPAGATED=1 \
+	$(call correlation_session,$(basename $@).log,ODB=$(CORRELATION_ROUTE_ODB) PARASITICS=extract PROPAGATED=1 CLOCK_TREE_BUILT=1 \
 	  SPEF_OUT=$(basename $@).spef OUT=$@ $(CORRELATION_STA) scripts/slack_correlation.tcl)
 
 $(CORRELATION_WORK)/signoff.csv: correlation-force
+	$(if $(SIGNOFF_SPEF),mkdir -p $(CORRELATION_WORK) && ln -sf $(abspath $(SIGNOFF_SPEF_SLOW)) $(CORRELATION_WORK)/signoff_slow.spef \
+	  && ln -sf $(abspath $(SIGNOFF_SPEF_FAST)) $(CORRELATION_WORK)/signoff_fast.spef)
 	$(call correlation_session,$(basename $@).log,ODB=$(CORRELATION_FINAL_ODB) \
-	  PARASITICS=$(if $(SIGNOFF_SPEF),spef SPEF=$(SIGNOFF_SPEF),extract) PROPAGATED=1 \
+	  PARASITICS=$(if $(SIGNOFF_SPEF),spef SPEF=$(CORRELATION_WORK)/signoff_%s.spef,extract) PROPAGATED=1 CLOCK_TREE_BUILT=1 \
 	  SPEF_OUT=$(basename $@).spef OUT=$@ $(CORRELATION_STA) scripts/slack_correlation.tcl)
 
 SIGNOFF_PARASITICS = $(if $(SIGNOFF_SPEF),SPEF $(notdir $(SIGNOFF_SPEF)),OpenRCX)
@@ -132,7 +147,8 @@ test-correlation:
 	  CORRELATION_WORK=$(CORRELATION_TESTS)/work > $(CORRELATION_TESTS)/slack_clock.txt 2>&1
 	grep -E "no clock clk_absent" $(CORRELATION_TESTS)/slack_clock.txt
 	! $(CORRELATION_MAKE) $(CORRELATION_TESTS)/work/signoff.csv CORRELATION_FINAL_ODB=$(CORRELATION_PLACE_ODB) \
-	  SIGNOFF_SPEF=tests/cases/corr_empty.spef CORRELATION_WORK=$(CORRELATION_TESTS)/work \
+	  SIGNOFF_SPEF_SLOW=tests/cases/corr_empty.spef SIGNOFF_SPEF_FAST=tests/cases/corr_empty.spef \
+	  CORRELATION_WORK=$(CORRELATION_TESTS)/work \
 	  > $(CORRELATION_TESTS)/slack_unannotated.txt 2>&1
 	grep -E "drivers with loads have no parasitics" $(CORRELATION_TESTS)/slack_unannotated.txt
 	! $(PYTHON) scripts/margin_table.py "place=placement=tests/cases/corr_margin_hold_only.csv" \

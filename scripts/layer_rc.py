@@ -24,6 +24,8 @@ def main():
     parser.add_argument("--vias", type=Path)
     parser.add_argument("--layers", required=True)
     parser.add_argument("--tolerance", type=float, default=0.10)
+    parser.add_argument("--cap-scale", type=float, default=1.0,
+                        help="factor on the extracted capacitance, for an estimate of a scaled corner")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--label", default="")
     args = parser.parse_args()
@@ -41,8 +43,8 @@ def main():
         row = rows[name]
         length = number(row, "length_um", args.measured)
         extracted_res = number(row, "extracted_res_ohm", args.measured)
-        extracted_cap = number(row, "extracted_cap_ff", args.measured)
-        share_cap = number(row, "share_cap_ff", args.measured)
+        extracted_cap = number(row, "extracted_cap_ff", args.measured) * args.cap_scale
+        share_cap = number(row, "share_cap_ff", args.measured) * args.cap_scale
         estimate_res = length * number(row, "estimate_res_ohm_per_um", args.measured)
         estimate_cap = length * number(row, "estimate_cap_ff_per_um", args.measured)
         entry = {

@@ -17,16 +17,29 @@ switch $source {
   placement { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }
   extract {
+    # One nominal extraction, read into each corner with sign-off's scale of
+    # the capacitance (C_UNIT 1.12 PF slow, 0.88 PF fast), as the views do
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(SPEF_OUT)
-    read_spef $::env(SPEF_OUT)
-    set source "OpenRCX $::env(RCX_RULES)"
+    set stream [open $::env(SPEF_OUT)]
+    set spef [read $stream]
+    close $stream
+    set unit [string first "\n*C_UNIT 1 PF\n" [string range $spef 0 2000]]
+    if {$unit < 0} { error "extracted SPEF has no '*C_UNIT 1 PF' line in its header" }
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+      set corner_spef [file rootname $::env(SPEF_OUT)]_$corner.spef
+      set stream [open $corner_spef w]
+      puts -nonewline $stream [string replace $spef $unit [expr {$unit + 13}] "\n*C_UNIT $scale PF\n"]
+      close $stream
+      read_spef -corner $corner $corner_spef
+    }
+    set source "OpenRCX $::env(RCX_RULES), capacitance x1.12 slow and x0.88 fast"
   }
   spef {
-    if {![file exists $::env(SPEF)]} { error "no SPEF $::env(SPEF)" }
-    read_spef $::env(SPEF)
-    set source "SPEF $::env(SPEF)"
+    # load_design.tcl has read it into each corner ahead of the SDC
+    if {![info exists ::env(SPEF)]} { error "no SPEF given" }
+    set source "SPEF [format $::env(SPEF) slow] and [format $::env(SPEF) fast]"
   }
   default { error "unknown parasitics $source" }
 }
