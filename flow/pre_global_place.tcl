@@ -19,6 +19,38 @@ foreach net [[ord::get_db_block] getNets] {
   }
   if {$resets > 64 || $synchronizer} { lappend ::reset_nets [$net getName] }
 }
+
+# The port buffering that follows this hook skips held nets, so the reset
+# ports get their buffer here and only the net behind it is held. Run 14
+# held the port nets themselves, and sign-off failed the ports' buffers and,
+# in shift mode, removal at the first synchronizer flop (-0.133 ns). Left to
+# the port buffering unheld, the net behind the buffer stopped global
+# placement with RSZ-2008 again (run 14's trial L).
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set held {}
+foreach name $::reset_nets {
+  set net [[ord::get_db_block] findNet $name]
+  set bterms [$net getBTerms]
+  set reset_port 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} { set reset_port 1 }
+  }
+  # Clock, scan enable and test mode ports reach the synchronizers too, and
+  # keep the handling that sign-off passed in run 14
+  if {![llength $bterms] || !$reset_port} {
+    lappend held $name
+    continue
+  }
+  set box [[lindex [[lindex $bterms 0] getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets $name] -load_pins $loads -location [list $x $y] \
+    -buffer_name ${name}_port_buf -net_name ${name}_port
+  lappend held ${name}_port
+  puts "reset port $name: buffer ${name}_port_buf at [format {%.1f %.1f} $x $y] um"
+}
+set ::reset_nets $held
 foreach name $::reset_nets { set_dont_touch [get_nets $name] }
 puts "reset nets kept out of placement repair: [llength $::reset_nets]"
 
