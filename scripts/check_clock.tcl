@@ -23,12 +23,22 @@ foreach net [[ord::get_db_block] getNets] {
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  # The extraction reaches timing only through a SPEF read back
+  # The extraction reaches timing only through a SPEF read back, with the
+  # capacitance scaled as sign-off scales it at this corner (C_UNIT)
+  set scale [dict get {slow 1.12 typ 1 fast 0.88} $::env(CORNER)]
   set spef [file join [file dirname $::env(ODB)] [file rootname [file tail $::env(ODB)]].[pid].spef]
   write_spef $spef
+  set stream [open $spef]
+  set text [read $stream]
+  close $stream
+  set unit [string first "\n*C_UNIT 1 PF\n" [string range $text 0 2000]]
+  if {$unit < 0} { error "extracted SPEF has no '*C_UNIT 1 PF' line in its header" }
+  set stream [open $spef w]
+  puts -nonewline $stream [string replace $text $unit [expr {$unit + 13}] "\n*C_UNIT $scale PF\n"]
+  close $stream
   read_spef $spef
   file delete $spef
-  puts "parasitics: extracted"
+  puts "parasitics: extracted, capacitance x$scale"
 } else {
   estimate_parasitics -placement
   puts "parasitics: placement"
