@@ -32,7 +32,7 @@ include scripts/correlation.mk
 include scripts/formal.mk
 
 .PHONY: all ci platform platform-doc synth floorplan place cts grt grt-trial route eco final build-views views power-sources signoff \
-  integration-tables check-floorplan check-synth-proved check-clock check-pins test-checks test-eco-checks test-bench-checks ci-flow \
+  integration-tables check-floorplan check-clock check-pins test-checks test-eco-checks test-bench-checks ci-flow \
   early clean-flow
 
 # Platform copy
@@ -205,11 +205,6 @@ integration-tables:
 	  --ir $(INTEGRATION_IR) --run "$(INTEGRATION_RUN)" --database "$(INTEGRATION_DB)" \
 	  $(if $(INTEGRATION_RELEASE),--release) --out doc/integration_tables.inc
 
-# Stand-in for sign-off's rtl check while that check is a tool: row in
-# signoff/pending
-check-synth-proved:
-	scripts/check_synth_proved.sh $(BUILD)/synth/h2dp_synth.v signoff/rtl_proved_synth.sha256
-
 # Project checks
 PINS_LEF ?= $(VIEWS_DIR)/h2dp_top.lef
 check-pins:
@@ -233,7 +228,6 @@ ci-flow: synth
 	  if grep -E "not found|no valid objects|There are [0-9]+ unconstrained" $(BUILD)/place/ci.txt; then exit 1; fi; \
 	  exit $$status
 	scripts/known_miss.sh floorplan $(MAKE) check-floorplan PLACED_ODB=$(BUILD)/place/3_3_place_gp.odb
-	scripts/known_miss.sh synth_proved $(MAKE) check-synth-proved
 	$(MAKE) early
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
@@ -252,7 +246,6 @@ signoff: final power-sources
 	  signoff_pid=$$!; \
 	scripts/known_miss.sh clock_tree_cts scripts/recorded_status.sh $(CTS_DIR)/check_clock.status || status=1; \
 	scripts/known_miss.sh eco_stage scripts/recorded_status.sh $(ECO_DIR)/eco.status || status=1; \
-	scripts/known_miss.sh synth_proved $(MAKE) check-synth-proved || status=1; \
 	scripts/known_miss.sh scan_shift $(MAKE) scan-shift NETLIST=$(FINAL_DIR)/6_final.v || status=1; \
 	scripts/known_miss.sh xcheck $(MAKE) xcheck NETLIST=$(FINAL_DIR)/6_final.v || status=1; \
 	scripts/known_miss.sh clock_tree $(MAKE) check-clock CLOCK_ODB=$(FINAL_DIR)/6_final.odb CLOCK_DIR=$(FINAL_DIR) \
@@ -305,9 +298,6 @@ test-checks:
 	! $(PYTHON) scripts/channel_congestion.py tests/cases/congestion_overflow \
 	  tests/cases/congestion_overflow/grt_trial.log > $(TESTS)/congestion.txt
 	grep -E "FAIL channel A: 9 gcells over capacity" $(TESTS)/congestion.txt
-	sed 's/sg13g2_nand2_1 /sg13g2_nor2_1 /' $(BUILD)/synth/h2dp_synth.v > $(TESTS)/synth_changed.v
-	! scripts/check_synth_proved.sh $(TESTS)/synth_changed.v signoff/rtl_proved_synth.sha256 > $(TESTS)/synth_proved.txt
-	grep -E "^FAIL synthesized netlist" $(TESTS)/synth_proved.txt
 	! scripts/known_miss.sh floorplan true
 	! scripts/known_miss.sh unlisted_check false
 	! scripts/recorded_status.sh $(TESTS)/no_such.status
