@@ -374,7 +374,7 @@ Budgets at the slow corner
    * - fill accumulator
      - the add and select loop closes in one link cycle, in one placed cluster
 
-The stage margins of 0.5, 0.3, 0.2 and 0.1 ns at placement, clock tree, global route and detailed route are a first guess. The margin table replaces them with measured stage-to-sign-off shifts.
+The stage margins are 0.5, 0.3, 0.2 and 0.1 ns at placement, clock tree, global route and detailed route. Run 14's margin table (clk_link, slow corner) measured the shift of the worst slack from each stage to sign-off at -0.943, +0.739, -0.041 and +0.077 ns, and no endpoint that met setup or hold at a stage failed at sign-off. The global-route and detailed-route margins cover their shifts. Placement's does not, and the tree stage's repair takes up the difference; it did not reach its own margin in run 14 (-0.580 ns after repair), which the clock-gate copies of the tree stage change. The margins stay as they are until a run with the new tree has been measured.
 
 Flow
 ----

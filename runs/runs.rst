@@ -146,3 +146,13 @@ One row per flow run that decided something. Figures are from the slow corner (1
      - F: 0 router violations, sign-off antenna and routing pass
      - A: 1,511,809 (global route); H: 1,496,573 (tree)
      - ``run13.rst``
+   * - 14
+     - ``d0f69a2`` (``make signoff`` of a clean clone of ``7874255``)
+     - sign-off, both modes: SIGNOFF FAIL, 24 checks pass
+     - +0.837 (placement), -0.580 (tree), +0.201 (global route), -0.294 (routed, both clocks), +0.157 (sign-off)
+     - 0 at sign-off
+     - +0.029 fast after the ECO; shift-mode removal -0.133 at sign-off
+     - 0
+     - 0 router violations; sign-off routing, drc (main rules), lvs and antenna pass
+     - 1,518,756 (final)
+     - ``run14.rst``

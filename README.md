@@ -2,48 +2,49 @@
 
 muntin-h2dp is the HDMI 2.0 to DisplayPort 1.2 datapath of a single-chip adapter. It aligns, deskews, decodes and descrambles the three TMDS channels of an HDMI receive PHY (eight characters per channel per 75 MHz receive clock), carries pixels, audio samples and InfoFrames through eight two-port SRAMs into the 135 MHz link clock, and drives four DisplayPort SST lanes (sixteen 8b/10b symbols per clock) with MSA, SDPs and transfer units sized from the measured Mvid. It is hardened on IHP SG13G2 with OpenROAD-flow-scripts.
 
-**Status: not signed off.** The RTL is complete at full size and passes its testbench with the mutant and coverage bars met. The latest sign-off is that of run 12, on the RTL of `abaca28`: run 9's stages up to detailed routing (`make signoff` from a clean clone of `cf4bd57`), run 10's first ECO pass (flow of `87dbafd`), then a second ECO pass, the final stage and `make signoff SIGNOFF_ARGS=--record` with the flow of `2d98aa0`. It gives SIGNOFF FAIL with 23 checks passing: setup passes at every corner, and open are hold at 2 scan inputs (-0.011 ns, fast corner), 5 capacitance pins (318 fF), 6 clock pins over 150 ps, the shift mode's port skew on clk_rx (1.278 ns against 1.2 ns) and one antenna violation. Since then the RTL has changed (`rx_pixel_align` rotation copies and a release flop per unit group on every synchronized reset, `4ef68dd`; NoVideoStream from a format change until the new Mvid and MSA are loaded, and `PACKETS_DROPPED`, `f13b412`; the registered window end of `link_rate`, `d0f69a2`), and so has the flow (write side in the channels, the slow and fast wire capacitance in every stage, clock-leaf repair in the tree stage, the ECO's route of every double-width net, `86b37d3` to `98c2ad2`). Run 13's trials judged those changes up to the clock tree and global route; none of them has been through a full run, so the table below still gives run 12's figures.
+**Status: not signed off.** Run 14 is the first run of one commit from synthesis to sign-off with nothing carried over: `make signoff SIGNOFF_ARGS=--record` in a clean clone of `7874255` (RTL of `d0f69a2`), on twelve pinned threads, 4 h in all. It gives SIGNOFF FAIL with 24 checks passing. Setup passes at every corner (+0.157 ns), hold passes in function mode, and routing, antennas, DRC (main rules), LVS, IR drop, power and the rtl check pass; the rtl check's `tool:` row is removed. Open are the two reset ports, which no buffer drives (sign-off's port-buffer item, and removal in shift mode at -0.133 ns), clock slew at 4 pins (181 ps against 150 ps), clk_link insertion and skew after the tree (3.326 / 0.866 ns) and on the routed block (2.910 / 0.767 ns), and 44 cells in the SRAM channels. The antenna check failed only on a pending row that no longer had a violation behind it. `runs/signoff.csv` and the table below are run 14's. Since then the flow has changes that were judged only at the tree and placement stages on run 14's own placement (trials K3 and L in `runs/run14.rst`): clock gate copies per region, a buffer at each clock pin and grouped leaf buffers, which pass the clock check after the tree at both corners (2.473 / 0.579 ns slow), and a buffer at each reset port. The bench now catches one more mutant (27 of 30).
 
-![Routed layout of run 12 with the eight SRAMs](runs/run12/layout.png)
+![Routed layout of run 14 with the eight SRAMs](runs/run14/layout.png)
 
-*Run 12, the routed 2,823 x 1,423 um die. The SRAM block sits in the middle with its two channels, and the TopMetal1 straps come in VDD and VSS pairs.*
+*Run 14, the routed 2,814.72 x 1,418.76 um die. The SRAM block sits in the middle with its two channels (pictures of each in `runs/run14/`), and the TopMetal1 straps come in VDD and VSS pairs.*
 
 ## Targets and measured results
 
-Figures come from the runs named in each row (records in `runs/`). Run 12 is on the RTL of `abaca28`; its sign-off figures come from the `signoff run` inside its `make signoff`, which also wrote `runs/signoff.csv`. Bench figures come from the same run.
+Figures come from run 14 (record `runs/run14.rst`), the `make signoff` of a clean clone of `7874255`, unless a row names another run. Sign-off figures come from the `signoff run` inside it, which also wrote `runs/signoff.csv`; the flow bring-up rows come from `make layer-rc`, `make slack-correlation` and `make margin-table` run on its databases afterwards with the scripts of `4baabbe`.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Link clock setup, slow corner | 7.407 ns, 0.22 ns uncertainty, 5% OCV | sign-off: met | run 12 | met |
-| Receive clock setup, slow corner | 13.333 ns, 0.40 ns uncertainty | sign-off: met, worst setup slack of the run +0.034 ns (run 10: -0.019 ns, run 9: -0.585 ns) | run 12 | met |
-| Recovery | as setup | passes | run 12 | met |
-| Hold, every corner | 50 ps uncertainty | slow and typical pass; -0.011 ns at the fast corner, 2 scan inputs of `u_packet/aud_wr_data`, the same in shift (run 10: -0.095 ns, run 9: -0.543 ns) | run 12 | open |
-| Electrical limits | Liberty slew, 300 fF | no slew pin over; 5 capacitance pins over at the slow corner, worst 318 fF (run 10: 14, run 9: 16 slew and 27 capacitance pins) | run 12 | open |
-| Clock slew | 150 ps | 272.6 ps at the typical corner, 6 of 12,471 clock pins over (run 9: 720.7 ps, 69) | run 12 | open |
-| Port skew | 3% of the period with SRAMs | func passes; shift mode clk_rx 1.278 ns against 1.2 ns at the slow corner, 8 write address registers of video bank 3 behind an ECO clock buffer (run 9: 1.174 ns) | run 12 | open |
-| clk_link insertion delay | at most 2.7 ns, every corner | routed block: 2.626 ns slow, 1.336 ns fast. After the tree on placement estimates: 2.790 ns slow (run 9's tree) | run 12 | met on the routed block |
-| clk_link skew | at most 0.6 ns, every corner | routed block: 0.527 ns slow, 0.284 ns fast | run 12 | met |
-| Global-route overflow | none | 0 (Metal2 50.6%, Metal3 50.9%) | run 9 | met |
-| Routing | no violation | no violation | run 12 | met |
-| Antennas | no violation | 1 net over the ratio, a clk_link leaf net rerouted by the ECO after its antenna repair (run 10: 7 nets) | run 12 | open |
-| Crossings | every crossing listed with its scheme | pass | run 12 | met |
-| Power grid | every supply pin connected | pass | run 12 | met |
-| Utilization at global placement | 52% | 53.5% | run 9 | within 1.5 points |
-| Size | planned 64,000 cells (corrected after the first synthesis), at most 1.5 times that | 63,207 logic cells; sign-off's size check passes | run 12 | met |
-| Die area | at most 4,016,000 um2 | 2,822.88 x 1,422.54 um, 4,015,615 um2 | run 12 | met |
-| Power | workload at the signed-off periods | 71.7 mW at the typical corner on the workload at 7.407 and 13.333 ns | run 12 | met |
-| Static IR drop | 3% per rail | passes at the feed points of `signoff/power_sources.toml` | run 12 | met |
-| DRC and LVS | no marker, every pin on its net | drc (main rules): no marker. lvs: every pin on its net. Density and the extra rules not run | run 12 | met on the main rules |
-| RTL against the final netlist | proved | sign-off's rtl check reads 336 of 12,506 registers and 10 SRAM write enables as differing, on runs 9, 10 and 12 alike and on a rerun; its equiv check proves each final netlist equal to the synthesized one, which apart from source attributes is run 8's, whose final netlist the rtl check proved in full. Listed as a `tool:` row; `make check-synth-proved` stands in and passes | run 12 | open (`tool:`) |
-| Scan shift on the final netlist | every chain shifts | PASS, 8 chains, 12,471 flops | run 12 | met |
-| X after reset | no control output unknown | PASS, 5 control outputs known | run 12 | met |
-| Pixels recovered per receive clock, 4K60 | at least 8.0 | 8.000 | run 12 bench | met on the RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 19 of 20 in control (95%); gate simulation passes (18 of 18) | run 12 | met |
-| Coverage | 90% of lines and branches | pass | run 12 | met |
-| Layer RC (flow bring-up) | wire capacitance within 10% of OpenRCX on every routed layer | run 4, installed values: Metal2 to Metal4 within 6.6%, Metal5 -51.8%; the fitted values in the platform copy since run 7 come from run 4's block and are not yet checked on another | run 4 | open: to be measured on the release run |
-| Slack correlation (flow bring-up) | 100 worst clk_link endpoints at global route within 0.37 ns of sign-off's slow SPEF | run 4: mean difference +0.466 ns (+0.138 to +0.743 ns), fails | run 4 | open: to be measured on the release run |
-| Margin table (flow bring-up) | no endpoint that met setup at a stage with its margin fails at sign-off | run 4: the placement and tree margins (0.5, 0.3 ns) did not cover shifts of 2.1 and 1.2 ns | run 4 | open: stage margins to be set from the clean run |
-| Sign-off (`signoff run signoff/h2dp.toml`) | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass; antenna fails, and rtl, slack, clocks and electrical stay open under `signoff/pending` | run 12 | open |
+| Link clock setup, slow corner | 7.407 ns, 0.22 ns uncertainty, 5% OCV | sign-off: met, worst clk_link path +0.162 ns | run 14 | met |
+| Receive clock setup, slow corner | 13.333 ns, 0.40 ns uncertainty | sign-off: met, worst setup slack of the run +0.157 ns at `u_packet/packets_dropped[14]` | run 14 | met |
+| Hold, every corner | 50 ps uncertainty | function mode met at every corner (worst +0.029 ns, fast corner); shift mode met apart from the removal row below | run 14 | met |
+| Recovery and removal | as setup and hold | recovery met; shift-mode removal -0.133 ns slow, -0.115 ns fast, at 3 endpoints from the unbuffered `rst_link_n` to its first synchronizer flop | run 14 | open |
+| Electrical limits | Liberty slew, 300 fF, a buffer at every port | no slew or capacitance pin over (run 12: 5 capacitance pins); `rst_link_n` and `rst_rx_n` meet logic with no buffer | run 14 | open |
+| Clock slew | 150 ps | 181.27 ps at the typical corner, 4 of 12,611 clock pins (run 12: 272.6 ps, 6 pins) | run 14 | open |
+| Port skew | 3% of the period with SRAMs | passes in both modes (run 12: 1.278 ns in shift) | run 14 | met |
+| clk_link insertion delay | at most 2.7 ns, every corner | routed block 2.910 ns slow with sign-off's capacitance scale (2.790 ns nominal, as the run's check read it), 1.299 ns fast. After the tree 3.326 ns slow; trial K3 on the same placement with the flow of `ac95c86`: 2.473 ns | run 14 | open |
+| clk_link skew | at most 0.6 ns, every corner | routed block 0.767 ns slow, 0.311 ns fast. After the tree 0.866 ns; trial K3: 0.579 ns | run 14 | open |
+| Global-route overflow | none | 0 (Metal2 50.7%, Metal3 50.1%) | run 14 | met |
+| Routing | no violation | no violation | run 14 | met |
+| Antennas | no violation | no violation | run 14 | met |
+| Crossings | every crossing listed with its scheme | pass | run 14 | met |
+| Power grid | every supply pin connected | pass | run 14 | met |
+| Utilization | 52% | 52.7% by the floorplan check's count on the final block; 58.7% with the tree, repair and hold cells | run 14 | within 1.5 points |
+| Size | planned 64,000 cells (corrected after the first synthesis), at most 1.5 times that | 64,631 cells with tie cells and port buffers; sign-off's size check passes | run 14 | met |
+| Die area | at most 4,016,000 um2 | 2,814.72 x 1,418.76 um, 3,993,412 um2 | run 14 | met |
+| Power | workload at the signed-off periods | 72.15 mW at the typical corner on the workload at 7.407 and 13.333 ns | run 14 | met |
+| Static IR drop | 3% per rail | passes at the feed points of `signoff/power_sources.toml` (2.09 mV VDD, 1.91 mV VSS) | run 14 | met |
+| DRC and LVS | no marker, every pin on its net | drc (main rules): no marker. lvs: every pin on its net. Density and the extra rules not run | run 14 | met on the main rules |
+| RTL against the final netlist | proved | sign-off's rtl check passes, 6 of 6 items (runs 9 to 12 failed it; the `tool:` row is removed) | run 14 | met |
+| Scan shift on the final netlist | every chain shifts | in the run the simulation timed out after 1,800 s on a core shared with a tree trial; run alone afterwards on the same netlist: PASS, 8 chains, 12,611 flops | run 14 | met on a rerun; the run's own check is listed |
+| X after reset | no control output unknown | PASS, 5 control outputs known | run 14 | met |
+| Floorplan (project check) | only the plan's content in the SRAM channels | 44 other cells in the channels | run 14 | open |
+| Pixels recovered per receive clock, 4K60 | at least 8.0 | 8.000 | run 14 bench | met on the RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 19 of 20 with the bench of `7874255`; 27 of 30 and 19 of 20 with that of `c9d6f86` (verification plan, Results); gate simulation passes (18 of 18) | run 14 | met |
+| Coverage | 90% of lines and branches | 98.86% of lines, 97.65% of branches | run 14 | met |
+| Layer RC (flow bring-up) | wire capacitance within 10% of OpenRCX on every routed layer | Metal2 to Metal5 within -1.5% to +4.5% (slow estimate against OpenRCX times 1.12), resistance within 0.4%; the fitted values come from run 4's block | run 14 | met; the release run measures again |
+| Slack correlation (flow bring-up) | 100 worst clk_link endpoints at global route within 0.37 ns of sign-off's slow SPEF | 46 of 100 beyond; mean difference +0.334 ns (run 4: +0.466 ns), worst slack 0.201 against 0.160 ns | run 14 | open |
+| Margin table (flow bring-up) | no endpoint that met setup at a stage with its margin fails at sign-off | 0 at every stage, setup and hold; global route to sign-off -0.041 ns, detailed route +0.077 ns | run 14 | met |
+| Sign-off (`signoff run signoff/h2dp.toml`) | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass; antenna failed on its stale pending row, and slack, clocks and electrical stay open under `signoff/pending` | run 14 | open |
 
 ## RTL freeze
 
@@ -76,17 +77,16 @@ The test command, which CI runs, is:
 
 It runs `signoff run signoff/h2dp.toml --only lock,design,bench,mutants,coverage`, then synthesis through global placement with the CI gate (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check and `signoff run --early` on the placed database. A check that stands in `signoff/pending` is reported as a listed miss; one that passes while listed fails the target.
 
-`make signoff` rebuilds the block from a clean checkout to GDS (synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing, the ECO stage in up to two passes, fill and GDS), then runs the project's own checks (scan shift and X simulation of the final netlist, clock insertion and skew, floorplan, and `check-synth-proved`, which stands in for the rtl check's `tool:` row) and `signoff run signoff/h2dp.toml` in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). It also writes the hand-off views under `build/h2dp/views`. The committed views and sign-off's rebuilt check on them come with the release run, whose views they will be. `make views` writes the hand-off views of the final database in `VIEWS_FROM` (by default the block's own): GDS, netlist and the SPEF of each corner under `build/h2dp/views`, and the abstract LEF, the Liberty models of the slow, typical and fast corners and the SDC of each mode in `views/`, after `make check-pins` has compared the LEF's pins with the RTL ports and the pin plan. `make integration-tables` regenerates the layout tables of the integration notes (pin map, supply straps, clock insertion, port windows, static drop) from a run's LEF, clock reports and sign-off IR folder. `make test-checks` and `make test-gate-checks` show every project check failing on its bad input, `make test-bench-checks` shows the testbench's format-switch, drop-count and rate-range checks failing on broken copies of the RTL and the bench, and `make test-correlation` does the same for the correlation scripts. `make layer-rc`, `make slack-correlation` and `make margin-table` compare the flow's estimates with extraction on a routed run, and `make layer-rc-fit` writes the fitted wire RC that the platform copy uses. `make proof-steer` runs the short set of the `link_steer` equivalence proof, and `make test-proof-steer` shows it failing on two broken copies. `make proof-pixel-align` proves `rx_pixel_align` equal cycle by cycle, from reset, to its module of commit `abaca28` (a Yosys miter with the clock gates modelled, ABC's pdr), and `make test-proof-pixel-align` shows it finding a counterexample on two broken copies. `make proof-link-rate` proves `link_rate` equal in the same way to its version with the window end decoded from the count (ABC's dprove on the same kind of miter), and `make test-proof-link-rate` shows it finding a counterexample on a broken copy. `make test-eco-checks` runs the ECO stage's result checks on a routed ECO that must fail them (run 8's). `build/` may be a link to a cache folder; everything in it is rebuilt from the committed files.
+`make signoff` rebuilds the block from a clean checkout to GDS (synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing, the ECO stage in up to two passes, fill and GDS), then runs the project's own checks (scan shift and X simulation of the final netlist, clock insertion and skew on the routed block, and floorplan) and `signoff run signoff/h2dp.toml` in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). It also writes the hand-off views under `build/h2dp/views`. The committed views and sign-off's rebuilt check on them come with the release run, whose views they will be. `make views` writes the hand-off views of the final database in `VIEWS_FROM` (by default the block's own): GDS, netlist and the SPEF of each corner under `build/h2dp/views`, and the abstract LEF, the Liberty models of the slow, typical and fast corners and the SDC of each mode in `views/`, after `make check-pins` has compared the LEF's pins with the RTL ports and the pin plan. `make integration-tables` regenerates the layout tables of the integration notes (pin map, supply straps, clock insertion, port windows, static drop) from a run's LEF, clock reports and sign-off IR folder. `make test-checks` and `make test-gate-checks` show every project check failing on its bad input, `make test-bench-checks` shows the testbench's format-switch, drop-count and rate-range checks failing on broken copies of the RTL and the bench, and `make test-correlation` does the same for the correlation scripts. `make layer-rc`, `make slack-correlation` and `make margin-table` compare the flow's estimates with extraction on a routed run, and `make layer-rc-fit` writes the fitted wire RC that the platform copy uses. `make proof-steer` runs the short set of the `link_steer` equivalence proof, and `make test-proof-steer` shows it failing on two broken copies. `make proof-pixel-align` proves `rx_pixel_align` equal cycle by cycle, from reset, to its module of commit `abaca28` (a Yosys miter with the clock gates modelled, ABC's pdr), and `make test-proof-pixel-align` shows it finding a counterexample on two broken copies. `make proof-link-rate` proves `link_rate` equal in the same way to its version with the window end decoded from the count (ABC's dprove on the same kind of miter), and `make test-proof-link-rate` shows it finding a counterexample on a broken copy. `make test-eco-checks` runs the ECO stage's result checks on a routed ECO that must fail them (run 8's, `ECO_BAD_ODB` and `ECO_BAD_SDC`). `build/` may be a link to a cache folder; everything in it is rebuilt from the committed files.
 
 ## Open items
 
-- Run 12's sign-off misses stand in `signoff/pending` (`runs/run12.rst`): hold at 2 scan inputs behind an ECO clock buffer (-0.011 ns fast), 5 capacitance pins (318 fF), 6 clock pins over 150 ps (272.6 ps), the shift mode's port skew on clk_rx (1.278 ns against 1.2 ns) and one antenna violation on a clock net that the ECO rerouted. The changes made for them since are judged only in run 13's trials (`runs/run13.rst`): the write side of each bank in its channel, the slow and fast wire capacitance in every stage, clock-leaf buffers in the tree stage ahead of hold repair, and the ECO's route of every net with double-width wires. The last took a second ECO pass on run 10's block to setup +0.036 ns and hold +0.042 ns on extraction, with no antenna violation and no reroute round (run 12's pass: -0.011 ns hold, two extra rounds).
-- After the tree, on placement estimates, clk_link insertion is over 2.7 ns at the slow corner (2.896 ns in run 13's trial C on the RTL of `abaca28`, 3.349 ns in trial H on that of `4ef68dd`, where the register tree starts behind nine balancing delay buffers; listed as `clock_tree_cts`); the routed block of run 10 passed at 2.618 ns. Four changes were tried in run 13 (buffer spacing, a trunk with the builder on its ends, repeaters on the long clock wires, a buffer at each clock pin); only the spacing is kept. The planned south trunk with its column-gap and east branches is not built, because the builder does not balance the gated trees against a trunk that it did not build.
-- The floorplan check now holds the channels to the plan's content (the facing SRAMs' write and capture registers, their clock gates, ties, and the buffers, hold cells and diodes of nets with a pin there). Run 12's block has 147 other cells there, run 13's trial placement 6; nothing yet keeps repair buffers of other nets out of the channels after global placement (listed as `floorplan`).
-- Global placement stops with RSZ-2008 on this RTL, an internal error of the resizer's rebuffering, first at a reset copy's driver and then at a reset port's buffer. The reset synchronizers' nets are now kept out of the placer's repair, and their recovery paths out of its timing (run 13, trial H).
-- The rtl check is a `tool:` row: signoff 1.6d passes run 8's final netlist and fails run 12's, whose registers it names have the same cones (runs/run13.rst). Its stand-in, `make check-synth-proved`, holds the synthesized netlist to the one that run 8's check proved, and fails on the RTL of `4ef68dd` until a run's rtl check proves it (listed as `synth_proved`).
-- With the bench of this commit the mutant draw catches 27 of 30 (bar 26) and 19 of 20 in control (bar 14), in a signoff run of bench, coverage and mutants on two cores (verification plan, Results). The release flop of the link-side SDP reset stuck at 1 is now caught by a receive reset in mid-audio at the end of the resets run. The four that stay are argued in the verification plan from the specification (clock order at reset release, alignment loss timing, the smallest blanking of the named formats, `test_mode`); an argument is not a proof.
-- At global route, trial H (RTL of `4ef68dd`) missed setup by 1.238 ns at three `u_rate` endpoints: two clock-gate enables behind a 21-stage ripple decode of `window_count`, whose gates' clock arrives 0.9 ns ahead of the launching register's. The window end and part-window end are registered one count ahead since `d0f69a2` (proved equal, `make proof-link-rate`), which has not been through layout.
-- The bench runs take 49 to 76 s together depending on the machine's load, above the 40 s aim; a profile puts about 90% of the time in the design's gated-clock evaluation (verification plan, Run time). CI took 35 minutes on the last landing, against the 20-minute aim.
-- `make test-eco-checks` ran once as a target on run 8's ECO database; its checks failed on it through three reroute rounds, but the run was stopped before the accept check to land (run 13 record), so the target has not passed as a whole.
-- The hand-off views are built by `make views` and checked on run 12's database; they are committed, and held by sign-off's rebuilt check, with the release run.
+- Sign-off of run 14 (`runs/run14.rst`, each miss in `signoff/pending`): the reset ports `rst_link_n` and `rst_rx_n` have no port buffer, because the global placement hook held their nets out of the resizer (the RSZ-2008 workaround) and port buffering skips held nets; with no buffer, removal in shift mode misses by 0.133 ns at the link reset's first synchronizer flop. The hook now buffers the two reset ports itself and holds only the net behind the buffer (trial L: global placement passes; left to the port buffering unheld, the net behind the buffer stopped placement with RSZ-2008 again). Clock slew is 181.27 ps at 4 `u_steer` register clock pins (limit 150 ps). Neither fix has been through a full run.
+- clk_link insertion and skew: run 14 read 3.326 / 0.866 ns after the tree and 2.910 / 0.767 ns on the routed block at the slow corner (listed as `clock_tree_cts` and `clock_tree`). The cause was read on the tree (`runs/run14.rst`): the builder pads every branch to its deepest, a `u_steer` gated tree over 1,500 um of the die, and the SDC's buf_4 drives a 2.75 mm port net. A copy of each spread clk_link gate per 500 um region, a buf_16 at each clock pin after the tree and one leaf buffer per group of nearby slow pins (`ac95c86`) pass the check after the tree on run 14's placement at both corners (trial K3: 2.473 / 0.579 ns slow). Split clk_rx gates too (trial K2) cost 182 hold buffers and -0.837 ns at global route, so only clk_link's are split. The planned south trunk with its column-gap and east branches is not built.
+- The floorplan check finds 44 cells in the channels that the plan does not put there (repair buffers, an inverter and clock gates whose trees also reach registers outside the channel); nothing yet keeps them out after global placement (listed as `floorplan`).
+- Run 14's own scan shift check timed out after 1,800 s on core 14, which a one-thread tree trial shared; run alone on the same netlist it passes (listed as `scan_shift`).
+- Slack correlation at global route: 46 of the 100 worst clk_link endpoints read more than 0.37 ns better at sign-off (mean +0.334 ns). Detailed route's extraction already reads them +0.347 ns better than the global-route estimate, so the gap is in that estimate.
+- The four remaining mutant survivors are argued in the verification plan from the specification (clock order at reset release, alignment loss timing, the smallest blanking of the named formats, `test_mode`); an argument is not a proof.
+- The bench runs take 49 to 76 s together depending on the machine's load, above the 40 s aim; a profile puts about 90% of the time in the design's gated-clock evaluation (verification plan, Run time). CI took 29 minutes on the last landing, against the 20-minute aim.
+- `make test-eco-checks` has not passed as a whole: run 13's run was stopped in its fourth reroute round, and a second run on two threads beside run 14 was stopped in its first round to free the cores.
+- The hand-off views were built by run 14's `make signoff` and the integration notes' layout tables come from them (`make integration-tables`); the views are committed, and held by sign-off's rebuilt check, with the release run, which is also the one for release 1.0.
