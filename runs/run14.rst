@@ -310,8 +310,12 @@ four threads on cores 10 to 13), the hook printed::
     reset port rst_rx_n: buffer rst_rx_n_port_buf at 60.0 0.5 um
     reset nets kept out of placement repair: 81
 
-and global placement and its repair ran through with no RSZ-2008. The removal miss and the port-buffer
-item are sign-off checks, so only the next full run shows whether they pass.
+and global placement and its repair ran through with no RSZ-2008. After detailed placement the worst
+setup slack read +0.038 ns, a recovery path from a link reset copy to ``u_timing_crossing/dst_data[57]``
+(``run14/place_timing_trial_L3.txt``), against run 14's +0.837 ns on twelve threads. The flow repeats
+exactly only at one thread count, and the trial ran at four, so this does not isolate the hook's share.
+The removal miss and the port-buffer item are sign-off checks, so only the next full run shows whether
+they pass.
 
 Not run or not judged
 ---------------------
