@@ -76,8 +76,12 @@ $(CORRELATION_WORK)/cts.csv: correlation-force
 	$(call correlation_session,$(basename $@).log,ODB=$(CORRELATION_CTS_ODB) PARASITICS=placement PROPAGATED=1 CLOCK_TREE_BUILT=1 \
 	  OUT=$@ $(CORRELATION_STA) scripts/slack_correlation.tcl)
 
+# The global-route stage's estimate. CORRELATION_GRT_PARASITICS=placement
+# reads the same database with Steiner estimates instead of the global routes.
+CORRELATION_GRT_PARASITICS ?= global_routing
+
 $(CORRELATION_WORK)/grt.csv: correlation-force
-	$(call correlation_session,$(basename $@).log,ODB=$(CORRELATION_GRT_ODB) PARASITICS=global_routing PROPAGATED=1 CLOCK_TREE_BUILT=1 \
+	$(call correlation_session,$(basename $@).log,ODB=$(CORRELATION_GRT_ODB) PARASITICS=$(CORRELATION_GRT_PARASITICS) PROPAGATED=1 CLOCK_TREE_BUILT=1 \
 	  OUT=$@ $(CORRELATION_STA) scripts/slack_correlation.tcl)
 
 $(CORRELATION_WORK)/route.csv: correlation-force
@@ -96,7 +100,7 @@ SIGNOFF_PARASITICS = $(if $(SIGNOFF_SPEF),SPEF $(notdir $(SIGNOFF_SPEF)),OpenRCX
 slack-correlation: $(CORRELATION_WORK)/grt.csv $(CORRELATION_WORK)/signoff.csv
 	$(PYTHON) scripts/slack_correlation.py $^ --count 100 --fraction 0.05 \
 	  --out $(CORRELATION_DIR)/slack_correlation \
-	  --label "$(notdir $(CORRELATION_GRT_ODB)) global-route estimate against $(notdir $(CORRELATION_FINAL_ODB)) with $(SIGNOFF_PARASITICS)"
+	  --label "$(notdir $(CORRELATION_GRT_ODB)) $(if $(filter placement,$(CORRELATION_GRT_PARASITICS)),Steiner,global-route) estimate against $(notdir $(CORRELATION_FINAL_ODB)) with $(SIGNOFF_PARASITICS)"
 
 # Clock insertion of each stage from the clock check: the tree stage and the
 # final block keep theirs, global and detailed route get one here
