@@ -494,17 +494,33 @@ The rows after the first three are from earlier rounds. The survivors that stay 
    * - Mutant
      - Why no test within the specification sees it at the ports
    * - ``sync_bit.sv:13``, request synchronizer of the ACR crossing inverted
-     - The link side then takes a value in its first clock after reset and on every request toggle, and
-       the source takes its acknowledge at once. Toggles are at least 2 receive clocks apart and
-       ``clk_link`` is faster, so every toggle still arrives, and ACR values change at most once a packet
-       (4 receive clocks), so the registers and Maud end up the same. The crossing only hangs when its
-       receive side leaves reset and toggles before its link side. Both sides are released by the AND of
-       the two resets, the link side at its third ``clk_link`` edge (within 22.2 ns) and the receive side
-       at its third ``clk_rx`` edge (more than 26.7 ns at 75 MHz), whichever reset rises last. The other
-       order needs ``clk_link`` slower than ``clk_rx`` or stopped at the release. The interface
-       specification (Clocks) has ``clk_link`` at 135 MHz from the chip PLL and ``clk_rx`` at 75 MHz at
-       most, the integration notes (Resets) keep both resets low until ``clk_link`` is stable, and only
-       ``clk_rx`` is ever specified to stop.
+       (``u_acr_crossing.u_req_sync.q``)
+     - The link side takes ``held`` at its first ``clk_link`` edge after the release and pulses
+       ``link_acr_update``. The link side leaves reset first, so ``held`` is still 0 then and
+       ``link_acr`` keeps its reset value, and ``u_rate`` starts a Maud division with CTS 0, which
+       loads no Maud. After that edge ``req_seen`` is inverted. Every request is taken at the same link
+       edge as in the RTL, but the receive side takes its acknowledge one clock after each request
+       instead of after the round trip. ``formal/mutant_acr_sync/prove.sh`` proves ``link_acr`` and
+       ``link_acr_update`` equal to the RTL's at every ``clk_link`` edge from the second one after the
+       release. Both clocks are free (clk2fflogic), and both sides are reset through ``reset_sync``
+       from one input, as ``both_rst_n`` does. The proof assumes a ``clk_link`` edge between any two
+       ``clk_rx`` edges (135 MHz against at most 75 MHz, interface specification, Clocks), the link
+       side out of reset no later than the receive side (the third ``clk_link`` edge comes within
+       22.2 ns and the third ``clk_rx`` edge after 26.7 ns, with ``clk_link`` stable before either
+       reset rises, integration notes, Resets), and ``rx_acr`` changing only at ``clk_rx`` edges, at
+       least 6 edges after the release and after its last change. ABC's pdr proves it in 9 to
+       18 minutes on one core. With changes 5 or 4 edges apart (4 is one ACR packet each) pdr finds a
+       counterexample. The mutant sends the next value while the RTL still waits for its
+       acknowledge, so the mutant's ``link_acr`` takes the new value earlier, and with changes closer
+       than the RTL's round trip the RTL passes on only the latest value while the mutant passes on
+       each one. A test could therefore see the mutant only with two ACR packets of different N or CTS
+       within 6 receive clocks of each other or of the release, that is in one data island, by
+       reading ``ACR_CTS`` in the few link clocks between the two updates. The specification gives no
+       ACR rate, and the bench has no run with two such packets yet, so this survivor stays open (see
+       Not covered). Whether ``link_acr`` ends up equal at any rate (task ``still``) is not
+       proved, since pdr was stopped undecided after 20 minutes. ``make proof-mutants`` runs the
+       proof, and ``make test-proof-mutants`` its bad input, which lets ``rx_acr`` change at any edge
+       and must end with a counterexample.
    * - ``rx_pixel_align.sv:231``, ``in_valid`` taken as 1 in the countdown to the first pixel
      - It adds a blank line start only in the first cycle after the stream valid falls, and only if the
        countdown ends in that cycle. The stream valid falls only when an aligner loses lock, because the
@@ -531,13 +547,24 @@ The rows after the first three are from earlier rounds. The survivors that stay 
        workload with the threshold held at 69 of the 70 words of 4K60 blanking passed on the mutant as
        it does on the RTL.
    * - control, ``rx_timing.sv:131``, ``event_valid`` without reset
-     - It is loaded from ``in_valid_q``, which its reset clears, at every ``clk_rx`` edge. The receive
-       side leaves reset 3 ``clk_rx`` edges after the release, also when ``clk_rx`` was stopped during
-       it (interface specification, Resets), so the flop is 0 before anything reads it. Only a reset in
-       ``test_mode`` with ``clk_rx`` stopped from before the assertion until after the release could show
-       it, since the reset then acts without its synchronizer. ``test_mode`` is 0 in function and must
-       not change while the block runs in function (integration notes, Test), and while it is high both
-       SRAM ports are idle, so no video reaches the link.
+     - The drawn mutant ties the flop's reset pin inactive, so it loads ``in_valid_q`` at every
+       ``clk_rx`` edge, also in reset, where ``in_valid_q`` is held at 0.
+       ``formal/mutant_event_valid/prove.sh`` proves all four outputs of ``rx_timing`` equal to the
+       RTL's at every ``clk_rx`` edge, both for this mutant and for a copy that only leaves
+       ``event_valid <= 1'b0`` out of the reset branch and so keeps its power-up value through reset.
+       Both copies of the unit get one clock, reset and stream, each clock gate becomes a clock
+       enable, and Yosys's async2sync places the reset on the edges. That is exact here, because the
+       unit's reset rises just after a ``clk_rx`` edge (the release flop of ``reset_sync``) and every
+       reset spans an edge. The proof assumes ``test_mode`` low and every reset low over at least 3
+       ``clk_rx`` edges, which the two synchronizer stages and the release flop give (interface
+       specification, Resets). ABC's scorr over 4 frames followed by pdr proves both copies in under
+       a minute, and also with a single edge in reset. A copy that loads ``!in_valid_q`` fails with a
+       counterexample at ``params`` and ``change``. A reset without a ``clk_rx`` edge needs
+       ``test_mode``, which bypasses ``reset_sync``, opens every clock gate and is 0 in function
+       (integration notes, Test). With ``test_mode`` free the drawn mutant still passes, while the
+       copy without the reset assignment differs at step 5, because its first frame count passes the
+       open gate. ``make proof-mutants`` runs the proof and ``make test-proof-mutants`` the copy that
+       must fail.
 
 Coverage
 ~~~~~~~~
@@ -672,5 +699,9 @@ Not covered
   edge, so the first line of a new format always closes one line later, and the flop that keeps such a
   departure from being lost at the frame end is never needed.
 * The saturation of ``PACKETS_DROPPED`` at 0xFFFF, as for the other counters.
-* The three survivors of the main mutant draw and the one of the control draw (see Mutants), which no
-  test within the specification can see at the ports.
+* The survivor of the ACR crossing's request synchronizer (see Mutants). Its proof holds only with ACR
+  changes at least 6 receive clocks apart, and with two ACR packets of different N or CTS in one data
+  island it shows a different ``ACR_CTS`` for a few link clocks. No run sends such packets, so a better
+  test is still owed. The control survivor in ``rx_timing`` is proved equal in function mode, and the
+  other two main survivors (``rx_pixel_align`` and ``link_packer``) are argued from the specification,
+  not proved.

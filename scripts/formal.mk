@@ -175,3 +175,28 @@ test-proof-link-rate:
 	sed 's/^/rate_end_wraps_to_zero: /' $(LINK_RATE_NEGATIVE)/rate_end_wraps_to_zero/summary.txt > $(LINK_RATE_NEGATIVE)/summary.txt
 	echo "test-proof-link-rate: proof-link-rate found a counterexample on the broken copy" >> $(LINK_RATE_NEGATIVE)/summary.txt
 	cat $(LINK_RATE_NEGATIVE)/summary.txt
+
+# Two survivors of the mutant draw against the RTL: rx_timing with event_valid
+# unreset (both forms, function mode) and the ACR crossing with its request
+# synchronizer inverted. prove.sh exits 0 on a pass, 1 on a counterexample and
+# 2 without a result, and the bad tasks must end with a counterexample.
+MUTANT_PROOF ?= $(FORMAL_DIR)/mutants
+MUTANT_TIMEOUT ?= 2400
+MUTANT_RUN = TMPDIR=/tmp timeout $(MUTANT_TIMEOUT) taskset -c $(firstword $(subst -, ,$(subst $(comma), ,$(FORMAL_CORES))))
+comma := ,
+
+.PHONY: proof-mutants test-proof-mutants
+
+proof-mutants:
+	mkdir -p $(MUTANT_PROOF)
+	$(MUTANT_RUN) formal/mutant_event_valid/prove.sh $(MUTANT_PROOF)/event_valid prove
+	$(MUTANT_RUN) formal/mutant_acr_sync/prove.sh $(MUTANT_PROOF)/acr_sync prove
+	@echo "proof-mutants: both proofs PASS"
+
+test-proof-mutants:
+	mkdir -p $(MUTANT_PROOF)
+	$(MUTANT_RUN) formal/mutant_event_valid/prove.sh $(MUTANT_PROOF)/event_valid_bad bad; test $$? -eq 1
+	grep -x "bad FAIL" $(MUTANT_PROOF)/event_valid_bad/summary.txt
+	$(MUTANT_RUN) formal/mutant_acr_sync/prove.sh $(MUTANT_PROOF)/acr_sync_bad bad; test $$? -eq 1
+	grep -x "bad FAIL" $(MUTANT_PROOF)/acr_sync_bad/summary.txt
+	@echo "test-proof-mutants: both proofs found a counterexample on their bad input"
