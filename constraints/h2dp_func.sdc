@@ -133,7 +133,9 @@ proc synchronized_crossing {from_clock to_clock} {
 
 # Held data reaches registers, SRAM read-port pins and clock gate enables
 # of the other clock. The SRAMs write on port A (clk_rx) and read on port
-# B (clk_link), and every clock gate is the cell u_cell of a clock_gate.
+# B (clk_link). A clock gate is the cell u_cell of a clock_gate, or a copy of
+# one that the clock tree stage adds for a far group of its registers, so the
+# gates are found by their cell.
 proc qualified_crossing {from_clock to_clock port} {
   set receivers [register_pins $to_clock -data_pins]
   set sources {}
@@ -148,7 +150,7 @@ proc qualified_crossing {from_clock to_clock port} {
   foreach pin [get_pins -quiet [get_fanout -from $outputs -endpoints_only -flat]] {
     set name [get_full_name $pin]
     if {[dict exists $receivers $name] || [string match "*/u_macro/${port}_*" $name] ||
-        [string match */u_cell/GATE $name]} {
+        ([string match */GATE $name] && [get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_slgcp_1")} {
       lappend endpoints $pin
     }
   }

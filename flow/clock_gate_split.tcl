@@ -97,19 +97,25 @@ foreach entry $gates {
   set base [regsub {/u_cell$} $name ""]
   puts [format "clock gate split: %s, %d loads over %.0f um, %d regions" $name [llength $loads] $span [llength $regions]]
 
-  # The first region keeps the gate, each other one gets a copy
+  # The first region keeps the gate, each other one gets a copy. Copies and
+  # their nets sit in the top module, like the tree's own buffers, so their
+  # names carry no hierarchy separator: a name under a module's path is not
+  # found when a SPEF is read back, and run 15's ECO found 90 nets at the
+  # copies only partly extracted.
   $gate setLocation {*}[split_centre [lindex $regions 0]]
+  set flat [regsub -all {[^A-Za-z0-9_]+} $base _]
+  set flat_net [regsub -all {[^A-Za-z0-9_]+} [$output getName] _]
   set index 0
   foreach region [lrange $regions 1 end] {
     incr index
     incr split_copies
-    set copy [odb::dbInst_create $block [$gate getMaster] "$base/copy_$index/u_cell"]
+    set copy [odb::dbInst_create $block [$gate getMaster] "${flat}_copy_$index"]
     foreach iterm [$gate getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [[$iterm getMTerm] getName] eq "GCLK"} continue
       [$copy findITerm [[$iterm getMTerm] getName]] connect $net
     }
-    set copy_net [odb::dbNet_create $block "[$output getName]_copy_$index"]
+    set copy_net [odb::dbNet_create $block "${flat_net}_copy_$index"]
     $copy_net setSigType CLOCK
     [$copy findITerm GCLK] connect $copy_net
     foreach load $region {
