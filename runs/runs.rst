@@ -156,3 +156,13 @@ One row per flow run that decided something. Figures are from the slow corner (1
      - 0 router violations; sign-off routing, drc (main rules), lvs and antenna pass
      - 1,518,756 (final)
      - ``run14.rst``
+   * - 15
+     - ``d0f69a2`` (``make signoff`` of a clean clone of ``3ac91e9``)
+     - sign-off, both modes: SIGNOFF FAIL, 25 checks pass; the ECO stopped at its start
+     - +0.911 (placement), +0.323 (tree), +0.307 (global route), +0.347 (routed, both clocks), +0.377 (sign-off)
+     - 0 at sign-off
+     - -0.021 fast at sign-off, one scan input (no ECO)
+     - 0
+     - 0 router violations; sign-off routing, drc (main rules), lvs and antenna pass
+     - 1,506,856 (final)
+     - ``run15.rst``

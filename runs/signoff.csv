@@ -1,15 +1,15 @@
 name,figure,value
 h2dp,bench_pixels_per_rx_clock,8
-h2dp,cell_area_um2,1.51876e+06
+h2dp,cell_area_um2,1.50686e+06
 h2dp,core_area_um2,3.89791e+06
 h2dp,die_area_um2,3.99341e+06
-h2dp,excepted_endpoints,884
+h2dp,excepted_endpoints,878
 h2dp,exceptions,14
-h2dp,hold_slack_ns,-0.133208
+h2dp,hold_slack_ns,-0.020794
 h2dp,max_delays_ns,7.407
 h2dp,period_ns,7.407
-h2dp,power_mw,72.1544
-h2dp,setup_slack_ns,0.157248
+h2dp,power_mw,71.8548
+h2dp,setup_slack_ns,0.377199
 h2dp,synth_cells,64631
-h2dp,timed_endpoints,76735
-h2dp,wire_length_um,6.05702e+06
+h2dp,timed_endpoints,76814
+h2dp,wire_length_um,5.82757e+06

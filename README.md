@@ -2,49 +2,50 @@
 
 muntin-h2dp is the HDMI 2.0 to DisplayPort 1.2 datapath of a single-chip adapter. It aligns, deskews, decodes and descrambles the three TMDS channels of an HDMI receive PHY (eight characters per channel per 75 MHz receive clock), carries pixels, audio samples and InfoFrames through eight two-port SRAMs into the 135 MHz link clock, and drives four DisplayPort SST lanes (sixteen 8b/10b symbols per clock) with MSA, SDPs and transfer units sized from the measured Mvid. It is hardened on IHP SG13G2 with OpenROAD-flow-scripts.
 
-**Status: not signed off.** Run 14 is the first run of one commit from synthesis to sign-off with nothing carried over: `make signoff SIGNOFF_ARGS=--record` in a clean clone of `7874255` (RTL of `d0f69a2`), on twelve pinned threads, 4 h in all. It gives SIGNOFF FAIL with 24 checks passing. Setup passes at every corner (+0.157 ns), hold passes in function mode, and routing, antennas, DRC (main rules), LVS, IR drop, power and the rtl check pass; the rtl check's `tool:` row is removed. Open are the two reset ports, which no buffer drives (sign-off's port-buffer item, and removal in shift mode at -0.133 ns), clock slew at 4 pins (181 ps against 150 ps), clk_link insertion and skew after the tree (3.326 / 0.866 ns) and on the routed block (2.910 / 0.767 ns), and 44 cells in the SRAM channels. The antenna check failed only on a pending row that no longer had a violation behind it. `runs/signoff.csv` and the table below are run 14's. Since then the flow has changes that were judged only at the tree and placement stages on run 14's own placement (trials K3 and L in `runs/run14.rst`): clock gate copies per region, a buffer at each clock pin and grouped leaf buffers, which pass the clock check after the tree at both corners (2.473 / 0.579 ns slow), and a buffer at each reset port. The bench now catches one more mutant (27 of 30).
+**Status: not signed off.** Run 15 is the latest run of one commit from synthesis to sign-off with nothing carried over: `make signoff SIGNOFF_ARGS=--record` in a clean clone of `3ac91e9` (RTL of `d0f69a2`, as run 14), on twelve pinned threads, 3 h 20 min in all. It gives SIGNOFF FAIL with 25 checks passing, and the project's clock checks now pass: clk_link has 2.309 ns of insertion and 0.474 ns of skew on the routed block (limits 2.7 and 0.6 ns), the reset ports are buffered and shift-mode removal passes, and setup passes at every corner (+0.377 ns). Its ECO stage stopped at its start, because the clock gate copies that the tree stage adds were named under their gate's module path, which a SPEF read back does not find (90 nets only partly extracted). The three sign-off misses are on that unrepaired routed block: hold -0.021 ns at one scan input, four drivers over 300 fF and one slew pin, and clock slew 213.78 ps at one `clk_rx` register clock pin. `7bd9b21` names the copies in the top module; the ECO on run 15's block with the copies renamed was kept (hold -0.021 to +0.034 ns on its own extraction), and the tree stage now also buffers `clk_rx` register clock pins far from their driver. Neither change has been through a full run, so no release has been made. `runs/signoff.csv` and the table below are run 15's.
 
-![Routed layout of run 14 with the eight SRAMs](runs/run14/layout.png)
+![Routed layout of run 15 with the eight SRAMs](runs/run15/layout.png)
 
-*Run 14, the routed 2,814.72 x 1,418.76 um die. The SRAM block sits in the middle with its two channels (pictures of each in `runs/run14/`), and the TopMetal1 straps come in VDD and VSS pairs.*
+*Run 15, the routed 2,814.72 x 1,418.76 um die (`u_video_fifo`, `u_steer`, `u_packer` and `u_pixel_align` highlighted). The SRAM block sits in the middle with its two channels (pictures of each in `runs/run15/`), and the TopMetal1 straps come in VDD and VSS pairs.*
 
 ## Targets and measured results
 
-Figures come from run 14 (record `runs/run14.rst`), the `make signoff` of a clean clone of `7874255`, unless a row names another run. Sign-off figures come from the `signoff run` inside it, which also wrote `runs/signoff.csv`; the flow bring-up rows come from `make layer-rc`, `make slack-correlation` and `make margin-table` run on its databases afterwards with the scripts of `4baabbe`.
+Figures come from run 15 (record `runs/run15.rst`), the `make signoff` of a clean clone of `3ac91e9`, unless a row names another run. Sign-off figures come from the `signoff run` inside it, which also wrote `runs/signoff.csv`; the flow bring-up rows come from `make layer-rc`, `make slack-correlation` and `make margin-table` run on its databases afterwards with the scripts of `c6771be`. Run 15 has no ECO, so its sign-off figures are those of the routed block.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Link clock setup, slow corner | 7.407 ns, 0.22 ns uncertainty, 5% OCV | sign-off: met, worst clk_link path +0.162 ns | run 14 | met |
-| Receive clock setup, slow corner | 13.333 ns, 0.40 ns uncertainty | sign-off: met, worst setup slack of the run +0.157 ns at `u_packet/packets_dropped[14]` | run 14 | met |
-| Hold, every corner | 50 ps uncertainty | function mode met at every corner (worst +0.029 ns, fast corner); shift mode met apart from the removal row below | run 14 | met |
-| Recovery and removal | as setup and hold | recovery met; shift-mode removal -0.133 ns slow, -0.115 ns fast, at 3 endpoints from the unbuffered `rst_link_n` to its first synchronizer flop | run 14 | open |
-| Electrical limits | Liberty slew, 300 fF, a buffer at every port | no slew or capacitance pin over (run 12: 5 capacitance pins); `rst_link_n` and `rst_rx_n` meet logic with no buffer | run 14 | open |
-| Clock slew | 150 ps | 181.27 ps at the typical corner, 4 of 12,611 clock pins (run 12: 272.6 ps, 6 pins) | run 14 | open |
-| Port skew | 3% of the period with SRAMs | passes in both modes (run 12: 1.278 ns in shift) | run 14 | met |
-| clk_link insertion delay | at most 2.7 ns, every corner | routed block 2.910 ns slow with sign-off's capacitance scale (2.790 ns nominal, as the run's check read it), 1.299 ns fast. After the tree 3.326 ns slow; trial K3 on the same placement with the flow of `ac95c86`: 2.473 ns | run 14 | open |
-| clk_link skew | at most 0.6 ns, every corner | routed block 0.767 ns slow, 0.311 ns fast. After the tree 0.866 ns; trial K3: 0.579 ns | run 14 | open |
-| Global-route overflow | none | 0 (Metal2 50.7%, Metal3 50.1%) | run 14 | met |
-| Routing | no violation | no violation | run 14 | met |
-| Antennas | no violation | no violation | run 14 | met |
-| Crossings | every crossing listed with its scheme | pass | run 14 | met |
-| Power grid | every supply pin connected | pass | run 14 | met |
-| Utilization | 52% | 52.7% by the floorplan check's count on the final block; 58.7% with the tree, repair and hold cells | run 14 | within 1.5 points |
-| Size | planned 64,000 cells (corrected after the first synthesis), at most 1.5 times that | 64,631 cells with tie cells and port buffers; sign-off's size check passes | run 14 | met |
-| Die area | at most 4,016,000 um2 | 2,814.72 x 1,418.76 um, 3,993,412 um2 | run 14 | met |
-| Power | workload at the signed-off periods | 72.15 mW at the typical corner on the workload at 7.407 and 13.333 ns | run 14 | met |
-| Static IR drop | 3% per rail | passes at the feed points of `signoff/power_sources.toml` (2.09 mV VDD, 1.91 mV VSS) | run 14 | met |
-| DRC and LVS | no marker, every pin on its net | drc (main rules): no marker. lvs: every pin on its net. Density and the extra rules not run | run 14 | met on the main rules |
-| RTL against the final netlist | proved | sign-off's rtl check passes, 6 of 6 items (runs 9 to 12 failed it; the `tool:` row is removed) | run 14 | met |
-| Scan shift on the final netlist | every chain shifts | in the run the simulation timed out after 1,800 s on a core shared with a tree trial; run alone afterwards on the same netlist: PASS, 8 chains, 12,611 flops | run 14 | met on a rerun; the run's own check is listed |
-| X after reset | no control output unknown | PASS, 5 control outputs known | run 14 | met |
-| Floorplan (project check) | only the plan's content in the SRAM channels | 44 other cells in the channels | run 14 | open |
-| Pixels recovered per receive clock, 4K60 | at least 8.0 | 8.000 | run 14 bench | met on the RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 19 of 20 with the bench of `7874255`; 27 of 30 and 19 of 20 with that of `c9d6f86` (verification plan, Results); gate simulation passes (18 of 18) | run 14 | met |
-| Coverage | 90% of lines and branches | 98.86% of lines, 97.65% of branches | run 14 | met |
-| Layer RC (flow bring-up) | wire capacitance within 10% of OpenRCX on every routed layer | Metal2 to Metal5 within -1.5% to +4.5% (slow estimate against OpenRCX times 1.12), resistance within 0.4%; the fitted values come from run 4's block | run 14 | met; the release run measures again |
-| Slack correlation (flow bring-up) | 100 worst clk_link endpoints at global route within 0.37 ns of sign-off's slow SPEF | 46 of 100 beyond; mean difference +0.334 ns (run 4: +0.466 ns), worst slack 0.201 against 0.160 ns | run 14 | open |
-| Margin table (flow bring-up) | no endpoint that met setup at a stage with its margin fails at sign-off | 0 at every stage, setup and hold; global route to sign-off -0.041 ns, detailed route +0.077 ns | run 14 | met |
-| Sign-off (`signoff run signoff/h2dp.toml`) | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass; antenna failed on its stale pending row, and slack, clocks and electrical stay open under `signoff/pending` | run 14 | open |
+| Link clock setup, slow corner | 7.407 ns, 0.22 ns uncertainty, 5% OCV | sign-off: met, worst clk_link path +0.377 ns (`cfg_rsp_ready` into the enable of `u_cfg_port/u_spare_gate`) | run 15 | met |
+| Receive clock setup, slow corner | 13.333 ns, 0.40 ns uncertainty | sign-off: met, worst clk_rx path +0.857 ns at `u_packet/packets_dropped[8]` | run 15 | met |
+| Hold, every corner | 50 ps uncertainty | -0.021 ns at the fast corner in both modes, one endpoint (`u_audio_fifo/sram_wr_data[31]` to the scan input of `u_sdp_fifo/sram_wr_data[0]`), left by global route's hold repair on the block that the stopped ECO did not repair | run 15 | open |
+| Recovery and removal | as setup and hold | met in both modes; shift-mode removal at `u_link_reset/stage1` +0.208 ns (run 14: -0.133 ns) | run 15 | met |
+| Electrical limits | Liberty slew, 300 fF, a buffer at every port | every port buffered; 4 pins over 300 fF at the slow corner (worst `place12049/X`, 395.2 fF) and 1 slew pin (2.52 ns against 2.507 ns on the same net), on the block without ECO | run 15 | open |
+| Clock slew | 150 ps | 213.78 ps at `u_packet/sdp_wr_data[16]/CLK` at the typical corner, 1 of 12,611 clock pins (run 14: 181.27 ps, 4 pins) | run 15 | open |
+| Port skew | 3% of the period with SRAMs | passes in both modes | run 15 | met |
+| clk_link insertion delay | at most 2.7 ns, every corner | routed block 2.309 ns slow at sign-off's capacitance scale, 1.132 ns fast; after the tree 2.352 and 1.079 ns (run 14: 2.910 and 3.326 ns slow) | run 15 | met |
+| clk_link skew | at most 0.6 ns, every corner | routed block 0.474 ns slow, 0.248 ns fast; after the tree 0.540 and 0.270 ns (run 14: 0.767 and 0.866 ns slow) | run 15 | met |
+| Global-route overflow | none | 0 (Metal2 49.9%, Metal3 48.6%) | run 15 | met |
+| Routing | no violation | no violation | run 15 | met |
+| Antennas | no violation | no violation | run 15 | met |
+| Crossings | every crossing listed with its scheme | pass | run 15 | met |
+| Power grid | every supply pin connected | pass | run 15 | met |
+| Utilization | 52% | 52.7% by the floorplan check's count on the final block; 58.4% with the tree, repair and hold cells | run 15 | within 1.5 points |
+| Size | planned 64,000 cells (corrected after the first synthesis), at most 1.5 times that | 64,631 cells with tie cells and port buffers; sign-off's size check passes | run 15 | met |
+| Die area | at most 4,016,000 um2 | 2,814.72 x 1,418.76 um, 3,993,412 um2 | run 15 | met |
+| Power | workload at the signed-off periods | 71.85 mW at the typical corner on the workload at 7.407 and 13.333 ns | run 15 | met |
+| Static IR drop | 3% per rail | 0.149% (1.79 mV VDD, 1.77 mV VSS) at the feed points of `signoff/power_sources.toml` | run 15 | met |
+| DRC and LVS | no marker, every pin on its net | drc (main rules): no marker. lvs: every pin on its net. Density and the extra rules not run | run 15 | met on the main rules |
+| RTL against the final netlist | proved | sign-off's rtl check passes, 6 of 6 items | run 15 | met |
+| Scan shift on the final netlist | every chain shifts | PASS in the run, 8 chains, 12,611 flops, 387 s on core 14 | run 15 | met |
+| X after reset | no control output unknown | PASS, 5 control outputs known | run 15 | met |
+| ECO stage (project check) | the ECO starts from a fully extracted block and keeps a better result | stopped at its start: 90 nets at the clock gate copies only partly extracted (fixed in `7bd9b21`, not yet through a full run) | run 15 | open |
+| Floorplan (project check) | only the plan's content in the SRAM channels | 14 other cells in the channels (run 14: 44) | run 15 | open |
+| Pixels recovered per receive clock, 4K60 | at least 8.0 | 8.000 | run 15 bench | met on the RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20; gate simulation passes (18 of 18). Two of the four survivors are proved equal by `make proof-mutants`, one of them only for ACR changes at least 6 receive clocks apart (verification plan, Mutants) | run 15 | met |
+| Coverage | 90% of lines and branches | 98.86% of lines, 97.65% of branches | run 15 | met |
+| Layer RC (flow bring-up) | wire capacitance within 10% of OpenRCX on every routed layer | Metal2 to Metal5 within -0.8% to +7.0% (slow estimate against OpenRCX times 1.12), resistance within 0.4%; the fitted values come from run 4's block | run 15 | met |
+| Slack correlation (flow bring-up) | 100 worst clk_link endpoints at global route within 0.37 ns of sign-off's slow SPEF | 63 of 100 beyond, mean +0.374 ns (run 14: 46, +0.334 ns). The Steiner estimate on the same database: 1 of 100 beyond, mean +0.012 ns; the flow's repair at global route does not use it yet | run 15 | open, listed |
+| Margin table (flow bring-up) | no endpoint that met setup at a stage with its margin fails at sign-off | 0 at every stage, setup and hold; shifts to sign-off +0.065 ns from the tree, +0.081 ns from global route, -0.029 ns from detailed route | run 15 | met |
+| Sign-off (`signoff run signoff/h2dp.toml`) | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass; slack, clocks and electrical fail on the routed block without ECO | run 15 | open |
 
 ## RTL freeze
 
@@ -77,16 +78,14 @@ The test command, which CI runs, is:
 
 It runs `signoff run signoff/h2dp.toml --only lock,design,bench,mutants,coverage`, then synthesis through global placement with the CI gate (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check and `signoff run --early` on the placed database. A check that stands in `signoff/pending` is reported as a listed miss; one that passes while listed fails the target.
 
-`make signoff` rebuilds the block from a clean checkout to GDS (synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing, the ECO stage in up to two passes, fill and GDS), then runs the project's own checks (scan shift and X simulation of the final netlist, clock insertion and skew on the routed block, and floorplan) and `signoff run signoff/h2dp.toml` in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). It also writes the hand-off views under `build/h2dp/views`. The committed views and sign-off's rebuilt check on them come with the release run, whose views they will be. `make views` writes the hand-off views of the final database in `VIEWS_FROM` (by default the block's own): GDS, netlist and the SPEF of each corner under `build/h2dp/views`, and the abstract LEF, the Liberty models of the slow, typical and fast corners and the SDC of each mode in `views/`, after `make check-pins` has compared the LEF's pins with the RTL ports and the pin plan. `make integration-tables` regenerates the layout tables of the integration notes (pin map, supply straps, clock insertion, port windows, static drop) from a run's LEF, clock reports and sign-off IR folder. `make test-checks` and `make test-gate-checks` show every project check failing on its bad input, `make test-bench-checks` shows the testbench's format-switch, drop-count and rate-range checks failing on broken copies of the RTL and the bench, and `make test-correlation` does the same for the correlation scripts. `make layer-rc`, `make slack-correlation` and `make margin-table` compare the flow's estimates with extraction on a routed run, and `make layer-rc-fit` writes the fitted wire RC that the platform copy uses. `make proof-steer` runs the short set of the `link_steer` equivalence proof, and `make test-proof-steer` shows it failing on two broken copies. `make proof-pixel-align` proves `rx_pixel_align` equal cycle by cycle, from reset, to its module of commit `abaca28` (a Yosys miter with the clock gates modelled, ABC's pdr), and `make test-proof-pixel-align` shows it finding a counterexample on two broken copies. `make proof-link-rate` proves `link_rate` equal in the same way to its version with the window end decoded from the count (ABC's dprove on the same kind of miter), and `make test-proof-link-rate` shows it finding a counterexample on a broken copy. `make test-eco-checks` runs the ECO stage's result checks on a routed ECO that must fail them (run 8's, `ECO_BAD_ODB` and `ECO_BAD_SDC`). `build/` may be a link to a cache folder; everything in it is rebuilt from the committed files.
+`make signoff` rebuilds the block from a clean checkout to GDS (synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing, the ECO stage in up to two passes, fill and GDS), then runs the project's own checks (scan shift and X simulation of the final netlist, clock insertion and skew on the routed block, and floorplan) and `signoff run signoff/h2dp.toml` in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). It also writes the hand-off views under `build/h2dp/views`. The committed views and sign-off's rebuilt check on them come with the release run, whose views they will be. `make views` writes the hand-off views of the final database in `VIEWS_FROM` (by default the block's own): GDS, netlist and the SPEF of each corner under `build/h2dp/views`, and the abstract LEF, the Liberty models of the slow, typical and fast corners and the SDC of each mode in `views/`, after `make check-pins` has compared the LEF's pins with the RTL ports and the pin plan. `make integration-tables` regenerates the layout tables of the integration notes (pin map, supply straps, clock insertion, port windows, static drop) from a run's LEF, clock reports and sign-off IR folder. `make test-checks` and `make test-gate-checks` show every project check failing on its bad input, `make test-bench-checks` shows the testbench's format-switch, drop-count and rate-range checks failing on broken copies of the RTL and the bench, and `make test-correlation` does the same for the correlation scripts. `make layer-rc`, `make slack-correlation` and `make margin-table` compare the flow's estimates with extraction on a routed run (`CORRELATION_GRT_PARASITICS=placement` reads the global-route database with Steiner estimates), and `make layer-rc-fit` writes the fitted wire RC that the platform copy uses. `make proof-steer` runs the short set of the `link_steer` equivalence proof, and `make test-proof-steer` shows it failing on two broken copies. `make proof-pixel-align` proves `rx_pixel_align` equal cycle by cycle, from reset, to its module of commit `abaca28` (a Yosys miter with the clock gates modelled, ABC's pdr), and `make test-proof-pixel-align` shows it finding a counterexample on two broken copies. `make proof-link-rate` proves `link_rate` equal in the same way to its version with the window end decoded from the count (ABC's dprove on the same kind of miter), and `make test-proof-link-rate` shows it finding a counterexample on a broken copy. `make proof-mutants` proves two survivors of the mutant draw equal to the RTL under the conditions that the verification plan states (SBY with ABC's pdr), and `make test-proof-mutants` shows each proof finding a counterexample on its bad input. `make test-eco-checks` runs the ECO stage's result checks on a routed ECO that must fail them (run 8's, `ECO_BAD_ODB` and `ECO_BAD_SDC`). `build/` may be a link to a cache folder; everything in it is rebuilt from the committed files.
 
 ## Open items
 
-- Sign-off of run 14 (`runs/run14.rst`, each miss in `signoff/pending`): the reset ports `rst_link_n` and `rst_rx_n` have no port buffer, because the global placement hook held their nets out of the resizer (the RSZ-2008 workaround) and port buffering skips held nets; with no buffer, removal in shift mode misses by 0.133 ns at the link reset's first synchronizer flop. The hook now buffers the two reset ports itself and holds only the net behind the buffer (trial L: global placement passes; left to the port buffering unheld, the net behind the buffer stopped placement with RSZ-2008 again). Clock slew is 181.27 ps at 4 `u_steer` register clock pins (limit 150 ps). Neither fix has been through a full run.
-- clk_link insertion and skew: run 14 read 3.326 / 0.866 ns after the tree and 2.910 / 0.767 ns on the routed block at the slow corner (listed as `clock_tree_cts` and `clock_tree`). The cause was read on the tree (`runs/run14.rst`): the builder pads every branch to its deepest, a `u_steer` gated tree over 1,500 um of the die, and the SDC's buf_4 drives a 2.75 mm port net. A copy of each spread clk_link gate per 500 um region, a buf_16 at each clock pin after the tree and one leaf buffer per group of nearby slow pins (`ac95c86`) pass the check after the tree on run 14's placement at both corners (trial K3: 2.473 / 0.579 ns slow). Split clk_rx gates too (trial K2) cost 182 hold buffers and -0.837 ns at global route, so only clk_link's are split. The planned south trunk with its column-gap and east branches is not built.
-- The floorplan check finds 44 cells in the channels that the plan does not put there (repair buffers, an inverter and clock gates whose trees also reach registers outside the channel); nothing yet keeps them out after global placement (listed as `floorplan`).
-- Run 14's own scan shift check timed out after 1,800 s on core 14, which a one-thread tree trial shared; run alone on the same netlist it passes (listed as `scan_shift`).
-- Slack correlation at global route: 46 of the 100 worst clk_link endpoints read more than 0.37 ns better at sign-off (mean +0.334 ns). Detailed route's extraction already reads them +0.347 ns better than the global-route estimate, so the gap is in that estimate.
-- The four remaining mutant survivors are argued in the verification plan from the specification (clock order at reset release, alignment loss timing, the smallest blanking of the named formats, `test_mode`); an argument is not a proof.
+- Run 15's ECO stage stopped at its start: the clock gate copies of the tree stage were named under their gate's module path, and the ECO's extraction, read back from SPEF, reached 90 nets at the copies only in part (listed as `eco_stage`). `7bd9b21` names them in the top module; with run 15's copies renamed, the same extraction reads every net, and the ECO's first pass was kept (hold -0.021 to +0.034 ns, setup +0.347 to +0.345 ns, three drivers over 300 fF split). The next full run is the first with the fix.
+- Sign-off of run 15 (`runs/run15.rst`, each miss in `signoff/pending`): hold -0.021 ns at one scan input, 4 drivers over 300 fF and one slew pin, all on the routed block that the ECO did not repair; clock slew 213.78 ps at `u_packet/sdp_wr_data[16]/CLK`, 665 um from its driver, where the tree stage's estimate read 88 ps. The tree stage now buffers `clk_rx` register clock pins over 400 um from their driver; on run 15's placement that added 16 leaf buffers, and doing the same for clk_link took its skew after the tree to 0.608 ns, so clk_link pins stay with the slew rule.
+- The floorplan check finds 14 cells in the channels that the plan does not put there (long-wire repeaters, a repair buffer, clock gates whose trees also reach registers outside the channel, a `u_steer` gate copy and one `u_packet` register); nothing yet keeps them out after global placement (listed as `floorplan`).
+- Slack correlation at global route: 63 of the 100 worst clk_link endpoints read more than 0.37 ns better at sign-off (listed as `slack_correlation`). The global-route estimate routes each net between the centres of its global-route cells, so short nets read long (run 14: 7.70 m of global routes against 6.05 m routed). The Steiner estimate on the same database reads 1 of 100 beyond, but the ORFS stage script repairs on the global-route estimate.
+- Release 1.0 is not made: the release run must be a full run of the flow with the copy naming fixed, and the hand-off views are committed, and held by sign-off's rebuilt check, with it.
+- Of the four mutant survivors, `rx_timing`'s `event_valid` without reset is proved equal in function mode, and the ACR crossing's inverted request synchronizer only for ACR changes at least 6 receive clocks apart: with two ACR packets of different value in one data island it shows a different `ACR_CTS` for a few link clocks, and no bench run sends them. The `rx_pixel_align` and `link_packer` survivors are argued from the specification, not proved.
 - The bench runs take 49 to 76 s together depending on the machine's load, above the 40 s aim; a profile puts about 90% of the time in the design's gated-clock evaluation (verification plan, Run time). CI took 29 minutes on the last landing, against the 20-minute aim.
-- `make test-eco-checks` has not passed as a whole: run 13's run was stopped in its fourth reroute round, and a second run on two threads beside run 14 was stopped in its first round to free the cores.
-- The hand-off views were built by run 14's `make signoff` and the integration notes' layout tables come from them (`make integration-tables`); the views are committed, and held by sign-off's rebuilt check, with the release run, which is also the one for release 1.0.
