@@ -156,6 +156,11 @@ Project checks
 
 The target's own verdict was a failure, on sign-off and on the ECO stage.
 
+``make test-eco-checks`` ran beside the run on cores 12 and 13 (two threads) on run 8's routed ECO
+database, and passed as a whole for the first time (``run15/test_eco_checks.txt``, 4 h 18 min): the ECO's
+result checks found 84 nets only partly extracted after the first reroute, rerouted them in three rounds,
+and rejected the result at -6.759 ns against the 0.210 ns it started from.
+
 Before and after the tree changes
 ---------------------------------
 
@@ -298,6 +303,17 @@ the ECO's first pass ran on four threads on cores 8 to 11 (``flow/eco.tcl`` of `
 
 ORFS's finishing steps then wrote its final block and GDS in the same folder, and sign-off ran on it in a
 clone of ``3ac91e9`` with run 15's synthesis netlist.
+
+``run15/signoff_summary_trial_eco.txt``, both modes::
+
+    SIGNOFF FAIL h2dp (not signed off): 27 passed; failed: clocks, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+Against run 15's own sign-off, electrical and slack now pass: setup +0.374 ns, hold +0.027 ns, no pin
+over its capacitance or slew limit. Clock slew still fails at the same pin, 213.79 ps at
+``u_packet/sdp_wr_data[16]/CLK``, which the ECO does not touch (the next trial below). The record check
+compared the figures with the ``runs/signoff.csv`` of ``3ac91e9``, which was run 14's, so it failed on
+setup, hold, wire length and excepted endpoints by design of the trial. This is the closest that any
+block of this RTL has come to sign-off, but it is a stitched block and not a run of one commit.
 
 Trial: leaf buffers for far clk_rx pins
 ---------------------------------------

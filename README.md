@@ -2,7 +2,7 @@
 
 muntin-h2dp is the HDMI 2.0 to DisplayPort 1.2 datapath of a single-chip adapter. It aligns, deskews, decodes and descrambles the three TMDS channels of an HDMI receive PHY (eight characters per channel per 75 MHz receive clock), carries pixels, audio samples and InfoFrames through eight two-port SRAMs into the 135 MHz link clock, and drives four DisplayPort SST lanes (sixteen 8b/10b symbols per clock) with MSA, SDPs and transfer units sized from the measured Mvid. It is hardened on IHP SG13G2 with OpenROAD-flow-scripts.
 
-**Status: not signed off.** Run 15 is the latest run of one commit from synthesis to sign-off with nothing carried over: `make signoff SIGNOFF_ARGS=--record` in a clean clone of `3ac91e9` (RTL of `d0f69a2`, as run 14), on twelve pinned threads, 3 h 20 min in all. It gives SIGNOFF FAIL with 25 checks passing, and the project's clock checks now pass: clk_link has 2.309 ns of insertion and 0.474 ns of skew on the routed block (limits 2.7 and 0.6 ns), the reset ports are buffered and shift-mode removal passes, and setup passes at every corner (+0.377 ns). Its ECO stage stopped at its start, because the clock gate copies that the tree stage adds were named under their gate's module path, which a SPEF read back does not find (90 nets only partly extracted). The three sign-off misses are on that unrepaired routed block: hold -0.021 ns at one scan input, four drivers over 300 fF and one slew pin, and clock slew 213.78 ps at one `clk_rx` register clock pin. `7bd9b21` names the copies in the top module; the ECO on run 15's block with the copies renamed was kept (hold -0.021 to +0.034 ns on its own extraction), and the tree stage now also buffers `clk_rx` register clock pins far from their driver. Neither change has been through a full run, so no release has been made. `runs/signoff.csv` and the table below are run 15's.
+**Status: not signed off.** Run 15 is the latest run of one commit from synthesis to sign-off with nothing carried over: `make signoff SIGNOFF_ARGS=--record` in a clean clone of `3ac91e9` (RTL of `d0f69a2`, as run 14), on twelve pinned threads, 3 h 20 min in all. It gives SIGNOFF FAIL with 25 checks passing, and the project's clock checks now pass: clk_link has 2.309 ns of insertion and 0.474 ns of skew on the routed block (limits 2.7 and 0.6 ns), the reset ports are buffered and shift-mode removal passes, and setup passes at every corner (+0.377 ns). Its ECO stage stopped at its start, because the clock gate copies that the tree stage adds were named under their gate's module path, which a SPEF read back does not find (90 nets only partly extracted). The three sign-off misses are on that unrepaired routed block: hold -0.021 ns at one scan input, four drivers over 300 fF and one slew pin, and clock slew 213.78 ps at one `clk_rx` register clock pin. `7bd9b21` names the copies in the top module. On run 15's routed block with the copies renamed, the ECO's first pass was kept, and sign-off of that stitched block passes 27 checks, with setup +0.374 ns, hold +0.027 ns and no electrical miss, and fails only the clock slew pin (and its record, against older figures). The tree stage now also buffers `clk_rx` register clock pins far from their driver, which is judged only at the tree so far. Neither change has been through a full run, so no release has been made. `runs/signoff.csv` and the table below are run 15's.
 
 ![Routed layout of run 15 with the eight SRAMs](runs/run15/layout.png)
 
@@ -78,11 +78,11 @@ The test command, which CI runs, is:
 
 It runs `signoff run signoff/h2dp.toml --only lock,design,bench,mutants,coverage`, then synthesis through global placement with the CI gate (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check and `signoff run --early` on the placed database. A check that stands in `signoff/pending` is reported as a listed miss; one that passes while listed fails the target.
 
-`make signoff` rebuilds the block from a clean checkout to GDS (synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing, the ECO stage in up to two passes, fill and GDS), then runs the project's own checks (scan shift and X simulation of the final netlist, clock insertion and skew on the routed block, and floorplan) and `signoff run signoff/h2dp.toml` in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). It also writes the hand-off views under `build/h2dp/views`. The committed views and sign-off's rebuilt check on them come with the release run, whose views they will be. `make views` writes the hand-off views of the final database in `VIEWS_FROM` (by default the block's own): GDS, netlist and the SPEF of each corner under `build/h2dp/views`, and the abstract LEF, the Liberty models of the slow, typical and fast corners and the SDC of each mode in `views/`, after `make check-pins` has compared the LEF's pins with the RTL ports and the pin plan. `make integration-tables` regenerates the layout tables of the integration notes (pin map, supply straps, clock insertion, port windows, static drop) from a run's LEF, clock reports and sign-off IR folder. `make test-checks` and `make test-gate-checks` show every project check failing on its bad input, `make test-bench-checks` shows the testbench's format-switch, drop-count and rate-range checks failing on broken copies of the RTL and the bench, and `make test-correlation` does the same for the correlation scripts. `make layer-rc`, `make slack-correlation` and `make margin-table` compare the flow's estimates with extraction on a routed run (`CORRELATION_GRT_PARASITICS=placement` reads the global-route database with Steiner estimates), and `make layer-rc-fit` writes the fitted wire RC that the platform copy uses. `make proof-steer` runs the short set of the `link_steer` equivalence proof, and `make test-proof-steer` shows it failing on two broken copies. `make proof-pixel-align` proves `rx_pixel_align` equal cycle by cycle, from reset, to its module of commit `abaca28` (a Yosys miter with the clock gates modelled, ABC's pdr), and `make test-proof-pixel-align` shows it finding a counterexample on two broken copies. `make proof-link-rate` proves `link_rate` equal in the same way to its version with the window end decoded from the count (ABC's dprove on the same kind of miter), and `make test-proof-link-rate` shows it finding a counterexample on a broken copy. `make proof-mutants` proves two survivors of the mutant draw equal to the RTL under the conditions that the verification plan states (SBY with ABC's pdr), and `make test-proof-mutants` shows each proof finding a counterexample on its bad input. `make test-eco-checks` runs the ECO stage's result checks on a routed ECO that must fail them (run 8's, `ECO_BAD_ODB` and `ECO_BAD_SDC`). `build/` may be a link to a cache folder; everything in it is rebuilt from the committed files.
+`make signoff` rebuilds the block from a clean checkout to GDS (synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing, the ECO stage in up to two passes, fill and GDS), then runs the project's own checks (scan shift and X simulation of the final netlist, clock insertion and skew on the routed block, and floorplan) and `signoff run signoff/h2dp.toml` in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). It also writes the hand-off views under `build/h2dp/views`. The committed views and sign-off's rebuilt check on them come with the release run, whose views they will be. `make views` writes the hand-off views of the final database in `VIEWS_FROM` (by default the block's own): GDS, netlist and the SPEF of each corner under `build/h2dp/views`, and the abstract LEF, the Liberty models of the slow, typical and fast corners and the SDC of each mode in `views/`, after `make check-pins` has compared the LEF's pins with the RTL ports and the pin plan. `make integration-tables` regenerates the layout tables of the integration notes (pin map, supply straps, clock insertion, port windows, static drop) from a run's LEF, clock reports and sign-off IR folder. `make test-checks` and `make test-gate-checks` show every project check failing on its bad input, `make test-bench-checks` shows the testbench's format-switch, drop-count and rate-range checks failing on broken copies of the RTL and the bench, and `make test-correlation` does the same for the correlation scripts. `make layer-rc`, `make slack-correlation` and `make margin-table` compare the flow's estimates with extraction on a routed run (`CORRELATION_GRT_PARASITICS=placement` reads the global-route database with Steiner estimates), and `make layer-rc-fit` writes the fitted wire RC that the platform copy uses. `make proof-steer` runs the short set of the `link_steer` equivalence proof, and `make test-proof-steer` shows it failing on two broken copies. `make proof-pixel-align` proves `rx_pixel_align` equal cycle by cycle, from reset, to its module of commit `abaca28` (a Yosys miter with the clock gates modelled, ABC's pdr), and `make test-proof-pixel-align` shows it finding a counterexample on two broken copies. `make proof-link-rate` proves `link_rate` equal in the same way to its version with the window end decoded from the count (ABC's dprove on the same kind of miter), and `make test-proof-link-rate` shows it finding a counterexample on a broken copy. `make proof-mutants` proves two survivors of the mutant draw equal to the RTL under the conditions that the verification plan states (SBY with ABC's pdr), and `make test-proof-mutants` shows each proof finding a counterexample on its bad input. `make test-eco-checks` runs the ECO stage's result checks on a routed ECO that must fail them (run 8's, `ECO_BAD_ODB` and `ECO_BAD_SDC`); it passed as a whole beside run 15, in 4 h 18 min on two threads (`runs/run15/test_eco_checks.txt`). `build/` may be a link to a cache folder; everything in it is rebuilt from the committed files.
 
 ## Open items
 
-- Run 15's ECO stage stopped at its start: the clock gate copies of the tree stage were named under their gate's module path, and the ECO's extraction, read back from SPEF, reached 90 nets at the copies only in part (listed as `eco_stage`). `7bd9b21` names them in the top module; with run 15's copies renamed, the same extraction reads every net, and the ECO's first pass was kept (hold -0.021 to +0.034 ns, setup +0.347 to +0.345 ns, three drivers over 300 fF split). The next full run is the first with the fix.
+- Run 15's ECO stage stopped at its start: the clock gate copies of the tree stage were named under their gate's module path, and the ECO's extraction, read back from SPEF, reached 90 nets at the copies only in part (listed as `eco_stage`). `7bd9b21` names them in the top module; with run 15's copies renamed, the same extraction reads every net, and the ECO's first pass was kept (hold -0.021 to +0.034 ns, setup +0.347 to +0.345 ns, three drivers over 300 fF split); sign-off of that stitched block fails only the clock slew pin (`runs/run15.rst`). The next full run is the first with the fix.
 - Sign-off of run 15 (`runs/run15.rst`, each miss in `signoff/pending`): hold -0.021 ns at one scan input, 4 drivers over 300 fF and one slew pin, all on the routed block that the ECO did not repair; clock slew 213.78 ps at `u_packet/sdp_wr_data[16]/CLK`, 665 um from its driver, where the tree stage's estimate read 88 ps. The tree stage now buffers `clk_rx` register clock pins over 400 um from their driver; on run 15's placement that added 16 leaf buffers, and doing the same for clk_link took its skew after the tree to 0.608 ns, so clk_link pins stay with the slew rule.
 - The floorplan check finds 14 cells in the channels that the plan does not put there (long-wire repeaters, a repair buffer, clock gates whose trees also reach registers outside the channel, a `u_steer` gate copy and one `u_packet` register); nothing yet keeps them out after global placement (listed as `floorplan`).
 - Slack correlation at global route: 63 of the 100 worst clk_link endpoints read more than 0.37 ns better at sign-off (listed as `slack_correlation`). The global-route estimate routes each net between the centres of its global-route cells, so short nets read long (run 14: 7.70 m of global routes against 6.05 m routed). The Steiner estimate on the same database reads 1 of 100 beyond, but the ORFS stage script repairs on the global-route estimate.
