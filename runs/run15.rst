@@ -354,6 +354,27 @@ A buffer at a far clk_link pin adds its delay to the latest branches, which took
 limit, so the rule is limited to clk_rx (committed with this record). The sign-off slew of the new leaves
 is known only after a routed run.
 
+Trial: channel fences
+---------------------
+
+The 14 cells in the channels are cells that repair, the tree and hold repair add after the channel
+cells are released, and the soft blockages do not keep detailed placement out. The trial put an
+exclusive region over each channel, whose group was the 1,322 channel cells that ``flow/channels.tcl``
+places there, so that detailed placement keeps every other cell out. It ran in a clone of ``7874abb``
+on eight threads on cores 0 to 7 from synthesis:
+
+* created with the channel cells before global placement, the fence stopped it at once
+  (``[ERROR GPL-0304] RePlAce diverged at initial iteration``): the placer takes a region's group as a
+  placement of its own, and this one holds only fixed cells;
+* created after global placement, where the channel cells are released, detailed placement after the
+  placement repair failed its own check, with 145 channel cells not on a site and 4 outside their region
+  (``DPL-0006``, ``DPL-0008``);
+* with the region boxes snapped inward to whole rows and sites, 94 channel cells were still not on a
+  site (``DPL-0006``), all of them capture and write data flops of the channel rows.
+
+Why the legalizer cannot hold the channel rows inside a fence was not found in the time left, and
+nothing of the trial is committed. The floorplan row stays open.
+
 Not run or not judged
 ---------------------
 

@@ -84,7 +84,7 @@ It runs `signoff run signoff/h2dp.toml --only lock,design,bench,mutants,coverage
 
 - Run 15's ECO stage stopped at its start: the clock gate copies of the tree stage were named under their gate's module path, and the ECO's extraction, read back from SPEF, reached 90 nets at the copies only in part (listed as `eco_stage`). `7bd9b21` names them in the top module; with run 15's copies renamed, the same extraction reads every net, and the ECO's first pass was kept (hold -0.021 to +0.034 ns, setup +0.347 to +0.345 ns, three drivers over 300 fF split); sign-off of that stitched block fails only the clock slew pin (`runs/run15.rst`). The next full run is the first with the fix.
 - Sign-off of run 15 (`runs/run15.rst`, each miss in `signoff/pending`): hold -0.021 ns at one scan input, 4 drivers over 300 fF and one slew pin, all on the routed block that the ECO did not repair; clock slew 213.78 ps at `u_packet/sdp_wr_data[16]/CLK`, 665 um from its driver, where the tree stage's estimate read 88 ps. The tree stage now buffers `clk_rx` register clock pins over 400 um from their driver; on run 15's placement that added 16 leaf buffers, and doing the same for clk_link took its skew after the tree to 0.608 ns, so clk_link pins stay with the slew rule.
-- The floorplan check finds 14 cells in the channels that the plan does not put there (long-wire repeaters, a repair buffer, clock gates whose trees also reach registers outside the channel, a `u_steer` gate copy and one `u_packet` register); nothing yet keeps them out after global placement (listed as `floorplan`).
+- The floorplan check finds 14 cells in the channels that the plan does not put there (long-wire repeaters, a repair buffer, clock gates whose trees also reach registers outside the channel, a `u_steer` gate copy and one `u_packet` register); soft blockages do not keep them out, and an exclusive region over each channel (run 15's trial) failed detailed placement's site check for 94 of the channel's own cells (listed as `floorplan`).
 - Slack correlation at global route: 63 of the 100 worst clk_link endpoints read more than 0.37 ns better at sign-off (listed as `slack_correlation`). The global-route estimate routes each net between the centres of its global-route cells, so short nets read long (run 14: 7.70 m of global routes against 6.05 m routed). The Steiner estimate on the same database reads 1 of 100 beyond, but the ORFS stage script repairs on the global-route estimate.
 - Release 1.0 is not made: the release run must be a full run of the flow with the copy naming fixed, and the hand-off views are committed, and held by sign-off's rebuilt check, with it.
 - Of the four mutant survivors, `rx_timing`'s `event_valid` without reset is proved equal in function mode, and the ACR crossing's inverted request synchronizer only for ACR changes at least 6 receive clocks apart: with two ACR packets of different value in one data island it shows a different `ACR_CTS` for a few link clocks, and no bench run sends them. The `rx_pixel_align` and `link_packer` survivors are argued from the specification, not proved.
