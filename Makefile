@@ -373,6 +373,10 @@ test-bench-checks:
 	$(call BENCH_RUN,rates_nominal,+test=workload +rx_ns=13.333)
 	grep -E "^BENCH FAIL timestamp Maud 1506 out of range for N 6144 CTS 594000 and Mvid 36040\.\.36048 " \
 	  $(BENCH_TESTS)/rates_nominal/run.log
+	$(call BENCH_BUILD,acr_latest_lost,rtl/sync_handshake.sv)
+	$(call BENCH_RUN,acr_latest_lost,+test=islands)
+	grep -E "^BENCH FAIL ACR_N after two ACR packets in one island: register 0x0d is 0x000024c0, expected 0x00000c00" \
+	  $(BENCH_TESTS)/acr_latest_lost/run.log
 	@echo "test-bench-checks: every bench check failed on its broken copy"
 
 # Continuous integration: function checks, then the flow through global placement

@@ -301,7 +301,11 @@ Registers 0x06 to 0x0E, 0x10 to 0x12 and 0x15 are measured in the receive
 domain and reach the register file through handshake crossings. Each is
 updated as a whole, so a read never returns half of an old and half of a new
 value. The timing values are those of the last completely measured frame,
-valid when ``STATUS.TIMING_VALID`` is set.
+valid when ``STATUS.TIMING_VALID`` is set. ``ACR_N`` and ``ACR_CTS`` hold the
+N and CTS of the last ACR packet received, and Maud is derived from them. When
+ACR packets with different values arrive a few receive clocks apart, as in one
+data island, the registers and Maud may show an earlier packet's values for a
+few link clocks on the way, and they end on those of the last packet.
 
 The counters 0x10 to 0x15 never wrap. Each stops at 0xFFFF and is cleared only
 by a reset, never by a read or a write, so the controller works with the

@@ -69,13 +69,16 @@ Runs
      - O1, L4, R5, C6, aligner lock rule, deskew quiet period
    * - ``test=islands``
      - Packets at every character offset 0 to 7, single and double BCH errors, 64 null packets with one
-       error each (every parity bit of the five BCH blocks and every header data bit). Last, the
+       error each (every parity bit of the five BCH blocks and every header data bit). Then the
        staging rows of the cases, each alone in one island: three InfoFrames and four full audio
        packets, twice, then six full audio packets and five InfoFrames. The packets that the model drops
        (the sixth audio packet and the fifth InfoFrame) must not arrive, every other one must, and
-       ``PACKETS_DROPPED`` must rise by exactly the model's count of 2. ``BCH_CORRECTED`` must rise by
-       exactly 68.
-     - O2, O3, staging limits, drop count
+       ``PACKETS_DROPPED`` must rise by exactly the model's count of 2. Last, two ACR packets back to
+       back in one island, N 9,408 with CTS 990,000 and then N 3,072 with CTS 445,500. The ACR of every
+       frame stops just before them and is not sent again in the run. ``ACR_N`` and ``ACR_CTS`` must
+       read the second pair 200 link clocks later, and two frames later the last timestamp SDP must
+       carry its Maud (994 or 995). ``BCH_CORRECTED`` must rise by exactly 68.
+     - O2, O3, staging limits, drop count, two ACR packets in one island
    * - ``test=formats``
      - 1080p60 to 1080p30, 1080p30 to 4K60, Maud for three N/CTS pairs at 4K60, 4K60 to 1080p60, and
        1080p60 to 1080p50, which keeps the clock and changes Htotal. Each switch must give NoVideoStream
@@ -213,6 +216,16 @@ sixth full audio packet (8 words each) and the fifth InfoFrame (9 words each) of
 taken. The checker expects every packet that the model keeps and none that it drops, and
 ``PACKETS_DROPPED`` must rise by the number dropped. The model takes the FIFOs to have room. A packet
 lost at a full FIFO would also be counted, so the count would differ and the run would fail.
+
+Two ACR packets in one island must end with the second packet's N and CTS in the registers and in
+Maud (interface specification, Register map). On the way there the link may
+pass on the first pair as well. Its Maud (1,370) is then current for about 64 link clocks, until the
+division for the second pair ends, and can go out in BS groups and in a timestamp SDP. The checker
+therefore accepts the first pair's Maud until a timestamp carries the second pair's. The ACR registers
+have no specified latency, so they are read long after the second packet has crossed. In ``make test-bench-checks`` the case ``acr_latest_lost`` edits every handshake crossing to mark its
+present input as acknowledged (``acked <= src_data``), so that a value that arrives while a transfer is
+in flight never crosses. It fails the islands run with ``ACR_N after two ACR packets in one island:
+register 0x0d is 0x000024c0, expected 0x00000c00``.
 
 Audio samples are pseudo-random 24-bit values, so every bit of an audio word takes both values in a run.
 
@@ -389,7 +402,7 @@ took 50 s together (``rtl_simulation_s``) in the run of 19:53, and the previous 
 the same two cores the same day, which is within the spread of the machine. The receive reset that now
 ends the resets run replaces the one in its middle, so the run stays at 2.16 ms, and the runs took 49 s
 in the run of 00:39 on two cores. The 40 s budget is still not met. That makes mutants slow but fails no
-check.
+check. The two ACR packets at the end of the islands run add a frame to it, 0.82 ms against 0.71 ms.
 
 Most of that time is spent in the design rather than in the bench. A perf profile of the formats run puts
 about 90% of the simulator time in the design's logic and in Verilator's trigger and active-region evaluation,
@@ -419,14 +432,17 @@ the ring-buffer ``link_steer`` draw were caught in the round before that:
      - Line and rate checks, ``PACKETS_DROPPED``
      - Rotation copies, reset distribution
      - Timestamp check after reset
+     - Two ACR packets in one island
    * - all (bar 26 of 30)
      - 27 caught
      - 27 caught
      - 27 caught
      - 26 caught
      - 27 caught
+     - 27 caught
    * - control (bar 14 of 20)
      - 17 caught
+     - 19 caught
      - 19 caught
      - 19 caught
      - 19 caught
@@ -513,11 +529,21 @@ The rows after the first three are from earlier rounds. The survivors that stay 
        counterexample. The mutant sends the next value while the RTL still waits for its
        acknowledge, so the mutant's ``link_acr`` takes the new value earlier, and with changes closer
        than the RTL's round trip the RTL passes on only the latest value while the mutant passes on
-       each one. A test could therefore see the mutant only with two ACR packets of different N or CTS
-       within 6 receive clocks of each other or of the release, that is in one data island, by
-       reading ``ACR_CTS`` in the few link clocks between the two updates. The specification gives no
-       ACR rate, and the bench has no run with two such packets yet, so this survivor stays open (see
-       Not covered). Whether ``link_acr`` ends up equal at any rate (task ``still``) is not
+       each one. The islands run now sends two ACR packets of different N and CTS back to back in one
+       island, so ``rx_acr`` changes twice 4 receive clocks apart, and the mutant passes that run. We ran
+       it on a copy of ``rtl/`` in which only ``u_acr_crossing`` instantiates a copy of
+       ``sync_handshake`` edited with the proof's ``req_sync_inverted.sed``. Both designs pass on both
+       pairs, and the mutant's ``link_acr`` takes the second pair one receive clock sooner, 7 link clocks
+       after the first pair instead of 9. Maud, the timestamps and every other output are the same in
+       both. With a read of ``ACR_CTS`` offered at each of 11 consecutive link clocks around the second
+       update, 2 of the reads returned the first CTS (990,000) on the RTL and the second (445,500) on the
+       mutant, and the other 9 returned the same value on both. A check that kills the mutant would
+       have to require the older value in those 2 clocks. The interface specification gives no latency
+       for the ACR registers and lets them show an earlier packet's values on the way to the last one
+       (Register map), and any latency bound that the RTL meets is met by the mutant too, so this survivor stays open (see Not covered). The
+       signoff run of lock, design, bench and mutants with this bench (2026-12-26, 11:56 to 12:47 UTC,
+       one job on two cores) passed the bench and kept the mutant as survivor 11, with 27 of 30 and 19
+       of 20 caught as before. Whether ``link_acr`` ends up equal at any rate (task ``still``) is not
        proved, since pdr was stopped undecided after 20 minutes. ``make proof-mutants`` runs the
        proof, and ``make test-proof-mutants`` its bad input, which lets ``rx_acr`` change at any edge
        and must end with a counterexample.
@@ -700,8 +726,9 @@ Not covered
   departure from being lost at the frame end is never needed.
 * The saturation of ``PACKETS_DROPPED`` at 0xFFFF, as for the other counters.
 * The survivor of the ACR crossing's request synchronizer (see Mutants). Its proof holds only with ACR
-  changes at least 6 receive clocks apart, and with two ACR packets of different N or CTS in one data
-  island it shows a different ``ACR_CTS`` for a few link clocks. No run sends such packets, so a better
-  test is still owed. The control survivor in ``rx_timing`` is proved equal in function mode, and the
-  other two main survivors (``rx_pixel_align`` and ``link_packer``) are argued from the specification,
-  not proved.
+  changes at least 6 receive clocks apart. The islands run sends two ACR packets of different N and CTS
+  in one data island and checks that the second pair takes effect, which the mutant does as well. It
+  only shows the second ``ACR_CTS`` 2 link clocks sooner than the RTL, and no rule of the interface
+  specification tells the two apart. The control survivor in ``rx_timing`` is proved equal in function
+  mode, and the other two main survivors (``rx_pixel_align`` and ``link_packer``) are argued from the
+  specification, not proved.

@@ -612,6 +612,7 @@ module h2dp_tb;
   int       acr_pending_index;
   int       acr_pending_n;
   int       acr_marker;
+  int       island_acr_count;
   int       island_shift;
   bit       island_sweep;
   int       island_offset;
@@ -814,6 +815,7 @@ module h2dp_tb;
     logic hs;
     int island_start;
     int island_packets;
+    int island_acrs;
     int island_end;
     int limit;
     logic [31:0] head_bits [20];
@@ -856,11 +858,13 @@ module h2dp_tb;
     island_shift++;
     limit = active ? f.hstart - 10 - 4 : f.htotal - 16;
     island_packets = 0;
+    island_acrs = 0;
     while (packet_queue.size() > 0 && island_packets < island_limit
            && island_start + 12 + 32 * (island_packets + 1) <= limit) begin
       if (packet_queue[0].header[7:0] == 8'h01) begin
         acr_pending_index = ring_write[0] + island_start + 12 + 32 * (island_packets + 1);
         acr_pending_n = int'({packet_queue[0].body[35:32], packet_queue[0].body[47:40], packet_queue[0].body[55:48]});
+        island_acrs++;
       end
       head_bits[island_packets] = packet_header_bits(packet_queue[0]);
       for (int n = 0; n < 4; n++) sub_bits[island_packets][n] = packet_sub_bits(packet_queue[0], n);
@@ -868,6 +872,7 @@ module h2dp_tb;
       island_packets++;
     end
     island_end = island_start + 12 + 32 * island_packets;
+    if (island_acrs > 0) island_acr_count = island_acrs;
 
     for (x = 0; x < f.htotal; x++) begin
       hs = logic'(x < f.hsw) ^ logic'(f.hsp);
@@ -1233,6 +1238,7 @@ module h2dp_tb;
   bit          timestamp_after_msa;
   int          maud_pair;
   int          maud_pair_previous;
+  int          maud_pair_interim;
   bit          avmute_known;
   bit          avmute_expected;
   longint      vbid_nvs_count;
@@ -1512,7 +1518,8 @@ module h2dp_tb;
     if (!ok) fail($sformatf("BS Mvid[7:0] 0x%02x outside Mvid %0d to %0d", mvid_low, formats[frame_format].mvid_low,
                             formats[frame_format].mvid_high));
     if (maud_any && !disrupt_ok) begin
-      ok = maud_byte_in_range(maud_low, maud_pair) || (maud_pair_previous >= 0 && maud_byte_in_range(maud_low, maud_pair_previous));
+      ok = maud_byte_in_range(maud_low, maud_pair) || (maud_pair_previous >= 0 && maud_byte_in_range(maud_low, maud_pair_previous))
+           || (maud_pair_interim >= 0 && maud_byte_in_range(maud_low, maud_pair_interim));
       if (!ok) fail($sformatf("BS Maud[7:0] 0x%02x outside the range for N %0d CTS %0d", maud_low,
                               pairs[maud_pair].n, pairs[maud_pair].cts));
     end
@@ -1620,11 +1627,14 @@ module h2dp_tb;
       if (timestamp_after_msa) fail($sformatf("timestamp SDP (Maud %0d) before the first MSA after the receive reset", maud));
       if (maud_any) begin
         if (!maud_in_range(maud, maud_pair) && !(maud_pair_previous >= 0 && maud_in_range(maud, maud_pair_previous))
-            && !(disrupt_ok && maud == 0)) begin
+            && !(maud_pair_interim >= 0 && maud_in_range(maud, maud_pair_interim)) && !(disrupt_ok && maud == 0)) begin
           fail($sformatf("timestamp Maud %0d out of range for N %0d CTS %0d and Mvid %0d..%0d", maud, pairs[maud_pair].n,
                          pairs[maud_pair].cts, formats[frame_format].mvid_low, formats[frame_format].mvid_high));
         end
-        if (maud_in_range(maud, maud_pair)) maud_pair_previous = -1;
+        if (maud_in_range(maud, maud_pair)) begin
+          maud_pair_previous = -1;
+          maud_pair_interim = -1;
+        end
       end
       last_maud = maud;
     end else if (hb[1] == 8'h02) begin
@@ -2870,6 +2880,7 @@ module h2dp_tb;
     logic [31:0] uncorrectable;
     logic [31:0] dropped;
     int drops;
+    int timestamps_before;
     logic [31:0] value;
     logic [255:0] mask;
     av_content(0);
@@ -2919,9 +2930,37 @@ module h2dp_tb;
       end
       wait (packet_queue.size() == 0);
     end
+
+    // Two ACR packets with different N and CTS back to back in one island. The
+    // frame ACR stops for the rest of the run, so the registers and the
+    // timestamps must end on the second pair. Maud may pass through the first
+    // pair on the way.
+    send_acr = 1'b0;
+    wait (packet_queue.size() == 0);
+    maud_pair_previous = maud_pair;
+    maud_pair_interim = 1;
+    maud_pair = 2;
+    acr_marker = 0;
+    timestamps_before = timestamps;
+    queue_acr(pairs[1].n, pairs[1].cts, 1'b1);
+    queue_acr(pairs[2].n, pairs[2].cts, 1'b1);
+    while (acr_marker != pairs[2].n) @(posedge clk_link);
+    if (island_acr_count != 2) fail($sformatf("%0d ACR packets in the island, expected 2", island_acr_count));
+    // No latency is specified for the ACR registers, so they are read long
+    // after the second packet has crossed
+    wait_link(200);
+    expect_register(REG_ACR_N, 32'hF_FFFF, pairs[2].n, "ACR_N after two ACR packets in one island");
+    expect_register(REG_ACR_CTS, 32'hF_FFFF, pairs[2].cts, "ACR_CTS after two ACR packets in one island");
+
+    // Normal content again, then the checks of the whole run
     audio_per_line_x100 = 36;
     send_infoframes = 1'b1;
-    wait_frames(1, 4);
+    wait_frames(2, 6);
+    if (timestamps == timestamps_before) fail("no timestamp SDP after two ACR packets in one island");
+    if (!maud_in_range(last_maud, 2)) begin
+      fail($sformatf("Maud %0d after two ACR packets in one island, expected the range for N %0d CTS %0d", last_maud,
+                     pairs[2].n, pairs[2].cts));
+    end
     expect_register(REG_BCH_CORRECTED, 32'hFFFF, corrected + 68, "BCH_CORRECTED after 68 single errors");
     expect_register(REG_BCH_UNCORRECTABLE, 32'hFFFF, uncorrectable + 4, "BCH_UNCORRECTABLE after four double errors");
     expect_register(REG_PACKETS_DROPPED, 32'hFFFF_FFFF, dropped + 32'(drops),
@@ -3138,6 +3177,7 @@ module h2dp_tb;
     acr_pending_index = 0;
     acr_pending_n = 0;
     acr_marker = 0;
+    island_acr_count = 0;
     island_shift = 0;
     island_sweep = 1'b0;
     island_offset = -1;
@@ -3230,6 +3270,7 @@ module h2dp_tb;
     timestamp_after_msa = 1'b0;
     maud_pair = 0;
     maud_pair_previous = -1;
+    maud_pair_interim = -1;
     avmute_known = 1'b0;
     avmute_expected = 1'b0;
     vbid_nvs_count = 0;
