@@ -304,15 +304,17 @@ proc eco_settle {routed rounds} {
 }
 
 # The ECO's result is kept only if extraction reads it no worse than the
-# routed block it started from, in setup, in hold, in route violations and
-# in antenna violations; otherwise the stage fails and the finishing stage
-# takes the routed block.
+# routed block it started from, in route violations and in antenna
+# violations, and with no setup or hold slack that fell below zero; otherwise
+# the stage fails and the finishing stage takes the routed block. A slack may
+# fall while it stays positive, because hold repair spends setup slack down to
+# its margin: run 16's 39 hold buffers took setup from +0.107 to +0.043 ns.
 proc eco_accept {before after violations_before violations_after antennas_before antennas_after} {
   set faults {}
   foreach check {setup hold} {
     set was [dict get $before $check]
     set is [dict get $after $check]
-    if {$is < $was - 0.02} {
+    if {$is < $was - 0.02 && $is < 0} {
       lappend faults "worst $check slack [format %.3f $is] ns against [format %.3f $was] ns before"
     }
   }
