@@ -293,7 +293,6 @@ was not changed for it:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 5 s
    PASS  bench        13 of 13 items passed, 356 s
            note: the runs took 49 s in all; over 40 s makes gatesim and mutants slow

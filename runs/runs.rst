@@ -166,3 +166,13 @@ One row per flow run that decided something. Figures are from the slow corner (1
      - 0 router violations; sign-off routing, drc (main rules), lvs and antenna pass
      - 1,506,856 (final)
      - ``run15.rst``
+   * - 16
+     - ``d0f69a2`` (``make signoff`` of a clean clone of ``51094f9``)
+     - sign-off, both modes: SIGNOFF FAIL, 27 checks pass, electrical fails; the ECO's first pass was rejected
+     - +0.911 (placement), +0.323 (tree), +0.228 (global route), +0.107 (routed, both clocks), +0.107 (sign-off)
+     - 0 at sign-off
+     - +0.012 fast at sign-off (no ECO)
+     - 0
+     - 0 router violations; sign-off routing, drc (main rules), lvs and antenna pass
+     - 1,506,386 (final)
+     - ``run16.rst``

@@ -1,0 +1,156 @@
+Run 16: make signoff from a clean clone of 51094f9
+===================================================
+
+Run 16 is the first full run with the clock gate copies named in the top module (``7bd9b21``) and the
+leaf buffers for far ``clk_rx`` pins (``7874abb``): ``make signoff SIGNOFF_ARGS=--record`` in a fresh
+clone of ``51094f9`` with an empty build folder, started at 11:17 UTC on 2026-12-26 on twelve threads
+pinned to cores 0 to 11, ended at 16:10 (4 h 53 min). Its RTL is that of runs 14 and 15. Beside it ran the
+bench and mutant work of ``4175e88`` on cores 12 and 13 until 12:47, and from 14:47 the trial below on
+the same two cores, whose sign-off overlapped the last hour of run 16's own. It was meant as the release
+run, and it is not one: the ECO's first pass was rejected by its acceptance rule.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS slow (ns)
+     - Hold WNS slow / fast (ns)
+     - Other figures
+     - Time
+   * - synthesis
+     -
+     -
+     - 64,631 cells with tie cells and port buffers, as runs 14 and 15
+     - 3 min
+   * - placement (``run16/place_timing.txt``)
+     - +0.911
+     - -0.672 / -0.276, repaired after the tree
+     - 72,080 cells, 53.6% of the core, the same figures as run 15
+     - 14 min
+   * - clock tree (``run16/cts_timing.txt``)
+     - +0.323
+     - +0.218 / +0.085
+     - clk_link 2.352 / 0.540 ns slow, 1.079 / 0.270 ns fast, clk_rx 2.408 / 0.607 ns slow
+       (``run16/clock_cts_*.txt``); the clock check passes at both corners
+     - 6 min
+   * - global route (``run16/grt_timing.txt``)
+     - +0.228
+     - +0.208 / +0.074
+     - no overflow, Metal2 49.9%, Metal3 48.4% (``run16/grt_congestion.txt``)
+     - 14 min
+   * - detailed route
+     -
+     -
+     - no violation after 42 minutes; then six antenna rounds (6, 1, 1, 1, 1 and 1 nets), in which the
+       last four inserted no diode and left the same net, until the stage's limit
+     - 100 min
+   * - routed block with fill, extracted (ECO start, both clocks)
+     - +0.107
+     - +0.012 (worst of both corners)
+     - 0 nets partly extracted; one driver over 300 fF (``run16/eco_log.txt``)
+     -
+   * - ECO pass 1, extracted
+     - +0.043
+     - +0.043
+     - the driver split, 39 hold buffers, 407 nets rerouted, two antenna rounds; rejected
+     - 45 min
+   * - sign-off (``run16/signoff_summary.txt``), on the routed block without ECO
+     - +0.107
+     - +0.012 fast
+     -
+     - 78 min
+
+The ECO stage
+-------------
+
+With the copies renamed, the ECO's extraction read every net, and its first pass did what it is for
+(``run16/eco_log.txt``)::
+
+    eco: 5_4_eco_before: 0 nets partly extracted, worst slack setup 0.107 hold 0.012 ns
+    eco: place13494/X drove 330 fF (limit 300): 1 of 1 loads behind eco_loadbuf_1 at 1145.3 997.9 um
+    [INFO RSZ-0032] Inserted 39 hold buffers.
+    eco: 5_4_eco_after: 0 nets partly extracted, worst slack setup 0.043 hold 0.043 ns
+    Error: eco.tcl, 271 eco: result rejected: worst setup slack 0.043 ns against 0.107 ns before
+
+Hold repair works to a margin of 0.05 ns and may spend setup slack down to zero on the paths that it
+buffers, so setup fell by 64 ps while staying positive. The acceptance rule then in force rejected any
+slack more than 20 ps worse than before, so the stage failed and the finishing stage took the routed
+block unrepaired. ``77ac72e`` keeps a pass whose setup and hold slacks stay at or above zero, and still
+rejects one that ends negative or adds route or antenna violations (a Tcl check of the procedure on run
+16's figures, on run 8's bad ECO of ``make test-eco-checks`` and on three made-up cases gave the expected
+verdicts; ``make test-eco-checks`` itself was not run again).
+
+Sign-off
+--------
+
+``run16/signoff_summary.txt``, both modes::
+
+    SIGNOFF FAIL h2dp (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 16
+     - Run 15
+   * - slack
+     - PASS. Setup +0.107 ns at the slow corner, ``u_rate/window_count[0]`` to ``window_count[12]``;
+       hold +0.012 ns at the fast corner, ``u_packer/frame_bytes[5]`` to ``live_bytes[3]``
+     - setup +0.377 ns; hold -0.021 ns at one scan input
+   * - electrical
+     - FAIL. 1 pin over 300 fF at the slow corner in both modes, ``place13494/X`` 328.9 fF; no slew pin
+     - 4 capacitance pins and 1 slew pin
+   * - clocks
+     - PASS, clock slew and port skew in both modes
+     - 213.78 ps at ``u_packet/sdp_wr_data[16]/CLK``
+   * - design, size, structure, equiv, crossings, antenna, placement, bench, coverage, grid, parasitics,
+       corners, macros, exceptions, constrained, sdc, lvs, routing, power, gatesim, mutants, ir, drc, rtl,
+       goals
+     - PASS (power 71.82 mW; gatesim 18 of 18; mutants 27 of 30 and 19 of 20)
+     - PASS
+
+The clock slew pin of run 15 is gone with the leaf buffers for far ``clk_rx`` pins, and hold passes
+without the ECO. The worst setup path is now a 13-bit ripple incrementer in ``u_rate``: 24 stages of
+minimum-size NAND, NOR and inverter cells, 6.66 ns from clock to data, with the launch and capture
+flops on one leaf (``run16/worst_paths.txt``). It was not the worst path in run 15 and the flow's
+repair left it alone, since its slack stayed positive at every stage. The capacitance pin is the ECO's
+work, as the trial below shows.
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clock check after the tree (``clock_tree_cts``)
+     - PASS at both corners
+   * - ECO stage (``eco_stage``)
+     - FAIL, status 2: the first pass was rejected (above). Not listed in ``signoff/pending`` of
+       ``51094f9``, so ``make signoff`` failed on it as well as on sign-off
+   * - scan shift
+     - PASS, 8 chains, 12,611 flops
+   * - X check
+     - PASS, 5 control outputs known after the reset
+   * - clock check on the routed block (``clock_tree``)
+     - PASS. clk_link 2.250 / 0.458 ns slow, 1.100 / 0.227 ns fast; clk_rx 2.642 / 0.899 ns slow
+       (``run16/clock_final_*.txt``)
+   * - floorplan
+     - FAIL, listed: 12 other cells in the channels (run 15: 14), five ``buf_8`` long-wire repeaters, a
+       repair buffer, the audio FIFO's capture gate, ``u_packet``'s audio word gate, a ``u_steer`` gate
+       copy, a ``u_packet`` write data register and two more (``run16/floorplan.txt``)
+
+The layout pictures are ``run16/layout.png`` (the whole die) and ``run16/channel_a.png`` and
+``run16/channel_b.png`` (the two SRAM channels).
+
+Not done in this run
+--------------------
+
+The flow bring-up measurements (layer RC, slack correlation, margin table) were not run on run 16's
+databases, and no views were committed, since the run is not the release run. The antenna rounds of
+detailed routing spent about 35 minutes on one net that repair did not change; which net it is was not
+read, and the routed block passes sign-off's antenna check.

@@ -2,50 +2,50 @@
 
 muntin-h2dp is the HDMI 2.0 to DisplayPort 1.2 datapath of a single-chip adapter. It aligns, deskews, decodes and descrambles the three TMDS channels of an HDMI receive PHY (eight characters per channel per 75 MHz receive clock), carries pixels, audio samples and InfoFrames through eight two-port SRAMs into the 135 MHz link clock, and drives four DisplayPort SST lanes (sixteen 8b/10b symbols per clock) with MSA, SDPs and transfer units sized from the measured Mvid. It is hardened on IHP SG13G2 with OpenROAD-flow-scripts.
 
-**Status: not signed off.** Run 15 is the latest run of one commit from synthesis to sign-off with nothing carried over: `make signoff SIGNOFF_ARGS=--record` in a clean clone of `3ac91e9` (RTL of `d0f69a2`, as run 14), on twelve pinned threads, 3 h 20 min in all. It gives SIGNOFF FAIL with 25 checks passing, and the project's clock checks now pass: clk_link has 2.309 ns of insertion and 0.474 ns of skew on the routed block (limits 2.7 and 0.6 ns), the reset ports are buffered and shift-mode removal passes, and setup passes at every corner (+0.377 ns). Its ECO stage stopped at its start, because the clock gate copies that the tree stage adds were named under their gate's module path, which a SPEF read back does not find (90 nets only partly extracted). The three sign-off misses are on that unrepaired routed block: hold -0.021 ns at one scan input, four drivers over 300 fF and one slew pin, and clock slew 213.78 ps at one `clk_rx` register clock pin. `7bd9b21` names the copies in the top module. On run 15's routed block with the copies renamed, the ECO's first pass was kept, and sign-off of that stitched block passes 27 checks, with setup +0.374 ns, hold +0.027 ns and no electrical miss, and fails only the clock slew pin (and its record, against older figures). The tree stage now also buffers `clk_rx` register clock pins far from their driver, which is judged only at the tree so far. Neither change has been through a full run, so no release has been made. `runs/signoff.csv` and the table below are run 15's.
+**Status: not signed off.** Run 16 is the latest run of one commit from synthesis to sign-off with nothing carried over: `make signoff SIGNOFF_ARGS=--record` in a clean clone of `51094f9` (RTL of `d0f69a2`, as runs 14 and 15), on twelve pinned threads, 4 h 53 min in all. It gives SIGNOFF FAIL with 27 checks passing and one failing: electrical, with one driver at 328.9 fF against 300 fF. Setup (+0.107 ns), hold (+0.012 ns), clock slew and port skew pass, and the clk_link tree meets its insertion and skew limits after the tree and on the routed block (2.250 and 0.458 ns). The capacitance pin is left because the ECO stage's first pass, which split that driver and took hold to +0.043 ns, spent setup down to +0.043 ns and was rejected by an acceptance rule that allowed no slack to fall by more than 20 ps. `77ac72e` keeps a pass whose slacks stay positive; a trial sign-off of run 16's routed block with that pass kept is in `runs/run16.rst`. No release has been made, because the release run has to be a full run with that rule. `runs/signoff.csv` and the table below are run 16's.
 
-![Routed layout of run 15 with the eight SRAMs](runs/run15/layout.png)
+![Routed layout of run 16 with the eight SRAMs](runs/run16/layout.png)
 
-*Run 15, the routed 2,814.72 x 1,418.76 um die (`u_video_fifo`, `u_steer`, `u_packer` and `u_pixel_align` highlighted). The SRAM block sits in the middle with its two channels (pictures of each in `runs/run15/`), and the TopMetal1 straps come in VDD and VSS pairs.*
+*Run 16, the routed 2,814.72 x 1,418.76 um die (`u_video_fifo`, `u_steer`, `u_packer` and `u_pixel_align` highlighted). The SRAM block sits in the middle with its two channels (pictures of each in `runs/run16/`), and the TopMetal1 straps come in VDD and VSS pairs.*
 
 ## Targets and measured results
 
-Figures come from run 15 (record `runs/run15.rst`), the `make signoff` of a clean clone of `3ac91e9`, unless a row names another run. Sign-off figures come from the `signoff run` inside it, which also wrote `runs/signoff.csv`; the flow bring-up rows come from `make layer-rc`, `make slack-correlation` and `make margin-table` run on its databases afterwards with the scripts of `c6771be`. Run 15 has no ECO, so its sign-off figures are those of the routed block.
+Figures come from run 16 (record `runs/run16.rst`), the `make signoff` of a clean clone of `51094f9`, unless a row names another run. Sign-off figures come from the `signoff run` inside it, which also wrote `runs/signoff.csv`. The flow bring-up rows come from `make layer-rc`, `make slack-correlation` and `make margin-table` run on run 15's databases with the scripts of `c6771be`, and were not measured again on run 16. Run 16's ECO pass was rejected, so its sign-off figures are those of the routed block.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Link clock setup, slow corner | 7.407 ns, 0.22 ns uncertainty, 5% OCV | sign-off: met, worst clk_link path +0.377 ns (`cfg_rsp_ready` into the enable of `u_cfg_port/u_spare_gate`) | run 15 | met |
-| Receive clock setup, slow corner | 13.333 ns, 0.40 ns uncertainty | sign-off: met, worst clk_rx path +0.857 ns at `u_packet/packets_dropped[8]` | run 15 | met |
-| Hold, every corner | 50 ps uncertainty | -0.021 ns at the fast corner in both modes, one endpoint (`u_audio_fifo/sram_wr_data[31]` to the scan input of `u_sdp_fifo/sram_wr_data[0]`), left by global route's hold repair on the block that the stopped ECO did not repair | run 15 | open |
-| Recovery and removal | as setup and hold | met in both modes; shift-mode removal at `u_link_reset/stage1` +0.208 ns (run 14: -0.133 ns) | run 15 | met |
-| Electrical limits | Liberty slew, 300 fF, a buffer at every port | every port buffered; 4 pins over 300 fF at the slow corner (worst `place12049/X`, 395.2 fF) and 1 slew pin (2.52 ns against 2.507 ns on the same net), on the block without ECO | run 15 | open |
-| Clock slew | 150 ps | 213.78 ps at `u_packet/sdp_wr_data[16]/CLK` at the typical corner, 1 of 12,611 clock pins (run 14: 181.27 ps, 4 pins) | run 15 | open |
-| Port skew | 3% of the period with SRAMs | passes in both modes | run 15 | met |
-| clk_link insertion delay | at most 2.7 ns, every corner | routed block 2.309 ns slow at sign-off's capacitance scale, 1.132 ns fast; after the tree 2.352 and 1.079 ns (run 14: 2.910 and 3.326 ns slow) | run 15 | met |
-| clk_link skew | at most 0.6 ns, every corner | routed block 0.474 ns slow, 0.248 ns fast; after the tree 0.540 and 0.270 ns (run 14: 0.767 and 0.866 ns slow) | run 15 | met |
-| Global-route overflow | none | 0 (Metal2 49.9%, Metal3 48.6%) | run 15 | met |
-| Routing | no violation | no violation | run 15 | met |
-| Antennas | no violation | no violation | run 15 | met |
-| Crossings | every crossing listed with its scheme | pass | run 15 | met |
-| Power grid | every supply pin connected | pass | run 15 | met |
-| Utilization | 52% | 52.7% by the floorplan check's count on the final block; 58.4% with the tree, repair and hold cells | run 15 | within 1.5 points |
-| Size | planned 64,000 cells (corrected after the first synthesis), at most 1.5 times that | 64,631 cells with tie cells and port buffers; sign-off's size check passes | run 15 | met |
-| Die area | at most 4,016,000 um2 | 2,814.72 x 1,418.76 um, 3,993,412 um2 | run 15 | met |
-| Power | workload at the signed-off periods | 71.85 mW at the typical corner on the workload at 7.407 and 13.333 ns | run 15 | met |
-| Static IR drop | 3% per rail | 0.149% (1.79 mV VDD, 1.77 mV VSS) at the feed points of `signoff/power_sources.toml` | run 15 | met |
-| DRC and LVS | no marker, every pin on its net | drc (main rules): no marker. lvs: every pin on its net. Density and the extra rules not run | run 15 | met on the main rules |
-| RTL against the final netlist | proved | sign-off's rtl check passes, 6 of 6 items | run 15 | met |
-| Scan shift on the final netlist | every chain shifts | PASS in the run, 8 chains, 12,611 flops, 387 s on core 14 | run 15 | met |
-| X after reset | no control output unknown | PASS, 5 control outputs known | run 15 | met |
-| ECO stage (project check) | the ECO starts from a fully extracted block and keeps a better result | stopped at its start: 90 nets at the clock gate copies only partly extracted (fixed in `7bd9b21`, not yet through a full run) | run 15 | open |
-| Floorplan (project check) | only the plan's content in the SRAM channels | 14 other cells in the channels (run 14: 44) | run 15 | open |
-| Pixels recovered per receive clock, 4K60 | at least 8.0 | 8.000 | run 15 bench | met on the RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20; gate simulation passes (18 of 18). Two of the four survivors are proved equal by `make proof-mutants`, one of them only for ACR changes at least 6 receive clocks apart (verification plan, Mutants) | run 15 | met |
-| Coverage | 90% of lines and branches | 98.86% of lines, 97.65% of branches | run 15 | met |
+| Link clock setup, slow corner | 7.407 ns, 0.22 ns uncertainty, 5% OCV | sign-off: met, worst clk_link path +0.107 ns (the 13-bit window counter of `u_rate`, a ripple chain of minimum-size cells) | run 16 | met |
+| Receive clock setup, slow corner | 13.333 ns, 0.40 ns uncertainty | sign-off: met, worst clk_rx path +0.953 ns at `u_packet/packets_dropped[7]` | run 16 | met |
+| Hold, every corner | 50 ps uncertainty | met, +0.012 ns at the fast corner in both modes (`u_packer/frame_bytes[5]` to `live_bytes[3]`), on the routed block without ECO (run 15: -0.021 ns) | run 16 | met |
+| Recovery and removal | as setup and hold | met in both modes; shift-mode removal at `u_link_reset/stage1` +0.172 ns at the fast corner | run 16 | met |
+| Electrical limits | Liberty slew, 300 fF, a buffer at every port | every port buffered, no slew pin; 1 pin over 300 fF at the slow corner in both modes (`place13494/X`, 328.9 fF), which the rejected ECO pass split (run 15: 4 pins and 1 slew pin) | run 16 | open |
+| Clock slew | 150 ps | met in both modes (run 15: 213.78 ps at one `clk_rx` pin, which the tree stage's leaf buffers for far `clk_rx` pins now serve) | run 16 | met |
+| Port skew | 3% of the period with SRAMs | passes in both modes | run 16 | met |
+| clk_link insertion delay | at most 2.7 ns, every corner | routed block 2.250 ns slow at sign-off's capacitance scale, 1.100 ns fast; after the tree 2.352 and 1.079 ns | run 16 | met |
+| clk_link skew | at most 0.6 ns, every corner | routed block 0.458 ns slow, 0.227 ns fast; after the tree 0.540 and 0.270 ns | run 16 | met |
+| Global-route overflow | none | 0 (Metal2 49.9%, Metal3 48.4%) | run 16 | met |
+| Routing | no violation | no violation | run 16 | met |
+| Antennas | no violation | no violation | run 16 | met |
+| Crossings | every crossing listed with its scheme | pass | run 16 | met |
+| Power grid | every supply pin connected | pass | run 16 | met |
+| Utilization | 52% | 52.7% by the floorplan check's count on the final block; 58.4% with the tree, repair and hold cells | run 16 | within 1.5 points |
+| Size | planned 64,000 cells (corrected after the first synthesis), at most 1.5 times that | 64,631 cells with tie cells and port buffers; sign-off's size check passes | run 16 | met |
+| Die area | at most 4,016,000 um2 | 2,814.72 x 1,418.76 um, 3,993,412 um2 | run 16 | met |
+| Power | workload at the signed-off periods | 71.82 mW at the typical corner on the workload at 7.407 and 13.333 ns | run 16 | met |
+| Static IR drop | 3% per rail | 0.15% (1.79 mV VDD, 1.77 mV VSS) at the feed points of `signoff/power_sources.toml` | run 16 | met |
+| DRC and LVS | no marker, every pin on its net | drc (main rules): no marker. lvs: every pin on its net. Density and the extra rules not run | run 16 | met on the main rules |
+| RTL against the final netlist | proved | sign-off's rtl check passes, 6 of 6 items | run 16 | met |
+| Scan shift on the final netlist | every chain shifts | PASS in the run, 8 chains, 12,611 flops | run 16 | met |
+| X after reset | no control output unknown | PASS, 5 control outputs known | run 16 | met |
+| ECO stage (project check) | the ECO starts from a fully extracted block and keeps a better result | every net extracted; the first pass (1 driver split, 39 hold buffers, hold +0.012 to +0.043 ns, setup +0.107 to +0.043 ns) was rejected by the rule of the time, which `77ac72e` changes (not yet through a full run) | run 16 | open |
+| Floorplan (project check) | only the plan's content in the SRAM channels | 12 other cells in the channels (run 15: 14) | run 16 | open |
+| Pixels recovered per receive clock, 4K60 | at least 8.0 | 8.000 | run 16 bench | met on the RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20; gate simulation passes (18 of 18). Two of the four survivors are proved equal by `make proof-mutants`, one of them only for ACR changes at least 6 receive clocks apart; the islands run's two ACR packets in one island do not tell that one apart (verification plan, Mutants) | run 16 | met |
+| Coverage | 90% of lines and branches | passes (3 of 3 items); 98.86% of lines and 97.65% of branches in run 15 on the same RTL | run 16 | met |
 | Layer RC (flow bring-up) | wire capacitance within 10% of OpenRCX on every routed layer | Metal2 to Metal5 within -0.8% to +7.0% (slow estimate against OpenRCX times 1.12), resistance within 0.4%; the fitted values come from run 4's block | run 15 | met |
 | Slack correlation (flow bring-up) | 100 worst clk_link endpoints at global route within 0.37 ns of sign-off's slow SPEF | 63 of 100 beyond, mean +0.374 ns (run 14: 46, +0.334 ns). The Steiner estimate on the same database: 1 of 100 beyond, mean +0.012 ns; the flow's repair at global route does not use it yet | run 15 | open, listed |
 | Margin table (flow bring-up) | no endpoint that met setup at a stage with its margin fails at sign-off | 0 at every stage, setup and hold; shifts to sign-off +0.065 ns from the tree, +0.081 ns from global route, -0.029 ns from detailed route | run 15 | met |
-| Sign-off (`signoff run signoff/h2dp.toml`) | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass; slack, clocks and electrical fail on the routed block without ECO | run 15 | open |
+| Sign-off (`signoff run signoff/h2dp.toml`) | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass; electrical fails on one capacitance pin of the routed block without ECO | run 16 | open |
 
 ## RTL freeze
 
@@ -78,14 +78,14 @@ The test command, which CI runs, is:
 
 It runs `signoff run signoff/h2dp.toml --only lock,design,bench,mutants,coverage`, then synthesis through global placement with the CI gate (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check and `signoff run --early` on the placed database. A check that stands in `signoff/pending` is reported as a listed miss; one that passes while listed fails the target.
 
-`make signoff` rebuilds the block from a clean checkout to GDS (synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing, the ECO stage in up to two passes, fill and GDS), then runs the project's own checks (scan shift and X simulation of the final netlist, clock insertion and skew on the routed block, and floorplan) and `signoff run signoff/h2dp.toml` in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). It also writes the hand-off views under `build/h2dp/views`. The committed views and sign-off's rebuilt check on them come with the release run, whose views they will be. `make views` writes the hand-off views of the final database in `VIEWS_FROM` (by default the block's own): GDS, netlist and the SPEF of each corner under `build/h2dp/views`, and the abstract LEF, the Liberty models of the slow, typical and fast corners and the SDC of each mode in `views/`, after `make check-pins` has compared the LEF's pins with the RTL ports and the pin plan. `make integration-tables` regenerates the layout tables of the integration notes (pin map, supply straps, clock insertion, port windows, static drop) from a run's LEF, clock reports and sign-off IR folder. `make test-checks` and `make test-gate-checks` show every project check failing on its bad input, `make test-bench-checks` shows the testbench's format-switch, drop-count and rate-range checks failing on broken copies of the RTL and the bench, and `make test-correlation` does the same for the correlation scripts. `make layer-rc`, `make slack-correlation` and `make margin-table` compare the flow's estimates with extraction on a routed run (`CORRELATION_GRT_PARASITICS=placement` reads the global-route database with Steiner estimates), and `make layer-rc-fit` writes the fitted wire RC that the platform copy uses. `make proof-steer` runs the short set of the `link_steer` equivalence proof, and `make test-proof-steer` shows it failing on two broken copies. `make proof-pixel-align` proves `rx_pixel_align` equal cycle by cycle, from reset, to its module of commit `abaca28` (a Yosys miter with the clock gates modelled, ABC's pdr), and `make test-proof-pixel-align` shows it finding a counterexample on two broken copies. `make proof-link-rate` proves `link_rate` equal in the same way to its version with the window end decoded from the count (ABC's dprove on the same kind of miter), and `make test-proof-link-rate` shows it finding a counterexample on a broken copy. `make proof-mutants` proves two survivors of the mutant draw equal to the RTL under the conditions that the verification plan states (SBY with ABC's pdr), and `make test-proof-mutants` shows each proof finding a counterexample on its bad input. `make test-eco-checks` runs the ECO stage's result checks on a routed ECO that must fail them (run 8's, `ECO_BAD_ODB` and `ECO_BAD_SDC`); it passed as a whole beside run 15, in 4 h 18 min on two threads (`runs/run15/test_eco_checks.txt`). `build/` may be a link to a cache folder; everything in it is rebuilt from the committed files.
+`make signoff` rebuilds the block from a clean checkout to GDS (synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing, the ECO stage in up to two passes, fill and GDS), then runs the project's own checks (scan shift and X simulation of the final netlist, clock insertion and skew on the routed block, and floorplan) and `signoff run signoff/h2dp.toml` in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). It also writes the hand-off views under `build/h2dp/views`. The committed views and sign-off's rebuilt check on them come with the release run, whose views they will be. `make views` writes the hand-off views of the final database in `VIEWS_FROM` (by default the block's own): GDS, netlist and the SPEF of each corner under `build/h2dp/views`, and the abstract LEF, the Liberty models of the slow, typical and fast corners and the SDC of each mode in `views/`, after `make check-pins` has compared the LEF's pins with the RTL ports and the pin plan. `make integration-tables` regenerates the layout tables of the integration notes (pin map, supply straps, clock insertion, port windows, static drop) from a run's LEF, clock reports and sign-off IR folder. `make test-checks` and `make test-gate-checks` show every project check failing on its bad input, `make test-bench-checks` shows the testbench's format-switch, drop-count, rate-range and ACR checks failing on broken copies of the RTL and the bench, and `make test-correlation` does the same for the correlation scripts. `make layer-rc`, `make slack-correlation` and `make margin-table` compare the flow's estimates with extraction on a routed run (`CORRELATION_GRT_PARASITICS=placement` reads the global-route database with Steiner estimates), and `make layer-rc-fit` writes the fitted wire RC that the platform copy uses. `make proof-steer` runs the short set of the `link_steer` equivalence proof, and `make test-proof-steer` shows it failing on two broken copies. `make proof-pixel-align` proves `rx_pixel_align` equal cycle by cycle, from reset, to its module of commit `abaca28` (a Yosys miter with the clock gates modelled, ABC's pdr), and `make test-proof-pixel-align` shows it finding a counterexample on two broken copies. `make proof-link-rate` proves `link_rate` equal in the same way to its version with the window end decoded from the count (ABC's dprove on the same kind of miter), and `make test-proof-link-rate` shows it finding a counterexample on a broken copy. `make proof-mutants` proves two survivors of the mutant draw equal to the RTL under the conditions that the verification plan states (SBY with ABC's pdr), and `make test-proof-mutants` shows each proof finding a counterexample on its bad input. `make test-eco-checks` runs the ECO stage's result checks on a routed ECO that must fail them (run 8's, `ECO_BAD_ODB` and `ECO_BAD_SDC`); it passed as a whole beside run 15, in 4 h 18 min on two threads (`runs/run15/test_eco_checks.txt`). `build/` may be a link to a cache folder; everything in it is rebuilt from the committed files.
 
 ## Open items
 
-- Run 15's ECO stage stopped at its start: the clock gate copies of the tree stage were named under their gate's module path, and the ECO's extraction, read back from SPEF, reached 90 nets at the copies only in part (listed as `eco_stage`). `7bd9b21` names them in the top module; with run 15's copies renamed, the same extraction reads every net, and the ECO's first pass was kept (hold -0.021 to +0.034 ns, setup +0.347 to +0.345 ns, three drivers over 300 fF split); sign-off of that stitched block fails only the clock slew pin (`runs/run15.rst`). The next full run is the first with the fix.
-- Sign-off of run 15 (`runs/run15.rst`, each miss in `signoff/pending`): hold -0.021 ns at one scan input, 4 drivers over 300 fF and one slew pin, all on the routed block that the ECO did not repair; clock slew 213.78 ps at `u_packet/sdp_wr_data[16]/CLK`, 665 um from its driver, where the tree stage's estimate read 88 ps. The tree stage now buffers `clk_rx` register clock pins over 400 um from their driver; on run 15's placement that added 16 leaf buffers, and doing the same for clk_link took its skew after the tree to 0.608 ns, so clk_link pins stay with the slew rule.
-- The floorplan check finds 14 cells in the channels that the plan does not put there (long-wire repeaters, a repair buffer, clock gates whose trees also reach registers outside the channel, a `u_steer` gate copy and one `u_packet` register); soft blockages do not keep them out, and an exclusive region over each channel (run 15's trial) failed detailed placement's site check for 94 of the channel's own cells (listed as `floorplan`).
+- Run 16's ECO pass was rejected (listed as `eco_stage`), so sign-off of the routed block fails electrical on one driver at 328.9 fF (listed as `h2dp:electrical`). The pass split that driver and took hold from +0.012 to +0.043 ns with 39 hold buffers, and setup fell from +0.107 to +0.043 ns, which the acceptance rule of the time refused. `77ac72e` keeps a pass whose setup and hold slacks stay at or above zero; `runs/run16.rst` has the trial sign-off of run 16's routed block with that pass kept. The next full run is the first with the rule.
+- The worst setup path of run 16 (+0.107 ns) is the 13-bit window counter of `u_rate`, which synthesis maps as a ripple chain of 24 minimum-size cells (6.66 ns). It passes, with less margin than run 15's +0.377 ns, and its slack stayed above each stage's setup repair margin, so no repair worked on it.
+- The floorplan check finds 12 cells in the channels that the plan does not put there (long-wire repeaters, a repair buffer, clock gates whose trees also reach registers outside the channel, a `u_steer` gate copy and one `u_packet` register); soft blockages do not keep them out, and an exclusive region over each channel (run 15's trial) failed detailed placement's site check for 94 of the channel's own cells (listed as `floorplan`).
 - Slack correlation at global route: 63 of the 100 worst clk_link endpoints read more than 0.37 ns better at sign-off (listed as `slack_correlation`). The global-route estimate routes each net between the centres of its global-route cells, so short nets read long (run 14: 7.70 m of global routes against 6.05 m routed). The Steiner estimate on the same database reads 1 of 100 beyond, but the ORFS stage script repairs on the global-route estimate.
-- Release 1.0 is not made: the release run must be a full run of the flow with the copy naming fixed, and the hand-off views are committed, and held by sign-off's rebuilt check, with it.
-- Of the four mutant survivors, `rx_timing`'s `event_valid` without reset is proved equal in function mode, and the ACR crossing's inverted request synchronizer only for ACR changes at least 6 receive clocks apart: with two ACR packets of different value in one data island it shows a different `ACR_CTS` for a few link clocks, and no bench run sends them. The `rx_pixel_align` and `link_packer` survivors are argued from the specification, not proved.
+- Release 1.0 is not made: the release run must be a full run of the flow with the ECO acceptance rule of `77ac72e`, and the hand-off views are committed, and held by sign-off's rebuilt check, with it. The flow bring-up results were not measured again on run 16.
+- Of the four mutant survivors, `rx_timing`'s `event_valid` without reset is proved equal in function mode, and the ACR crossing's inverted request synchronizer only for ACR changes at least 6 receive clocks apart. The islands run now sends two ACR packets of different N and CTS in one data island and checks that the second pair takes effect; the mutant passes it, because it only shows the second `ACR_CTS` 2 link clocks sooner, which no rule of the interface specification forbids. The `rx_pixel_align` and `link_packer` survivors are argued from the specification, not proved.
 - The bench runs take 49 to 76 s together depending on the machine's load, above the 40 s aim; a profile puts about 90% of the time in the design's gated-clock evaluation (verification plan, Run time). CI took 29 minutes on the last landing, against the 20-minute aim.
