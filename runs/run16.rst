@@ -5,8 +5,9 @@ Run 16 is the first full run with the clock gate copies named in the top module 
 leaf buffers for far ``clk_rx`` pins (``7874abb``): ``make signoff SIGNOFF_ARGS=--record`` in a fresh
 clone of ``51094f9`` with an empty build folder, started at 11:17 UTC on 2026-12-26 on twelve threads
 pinned to cores 0 to 11, ended at 16:10 (4 h 53 min). Its RTL is that of runs 14 and 15. Beside it ran the
-bench and mutant work of ``4175e88`` on cores 12 and 13 until 12:47, and from 14:47 the trial below on
-the same two cores, whose sign-off overlapped the last hour of run 16's own. It was meant as the release
+bench and mutant work of ``4175e88`` on cores 12 and 13 until 12:47, and from 14:47 the trial below,
+whose finishing steps ran on those two cores and whose sign-off, not pinned, overlapped the last hour of
+run 16's own. It was meant as the release
 run, and it is not one: the ECO's first pass was rejected by its acceptance rule.
 
 Stages
@@ -143,6 +144,52 @@ Project checks
      - FAIL, listed: 12 other cells in the channels (run 15: 14), five ``buf_8`` long-wire repeaters, a
        repair buffer, the audio FIFO's capture gate, ``u_packet``'s audio word gate, a ``u_steer`` gate
        copy, a ``u_packet`` write data register and two more (``run16/floorplan.txt``)
+
+Trial: run 16's ECO pass kept
+-----------------------------
+
+To see what ``77ac72e`` gives without another five-hour run, the rejected pass's routed database
+(``5_4_eco_routed.odb``, written before the acceptance check) was put in place of run 16's routed block in
+a copy of its build folder, in a clone of ``77ac72e``. ORFS's finishing steps (``do-finish``, ``do-gds``) ran
+on two threads on cores 12 and 13, and then ``make signoff`` with ``-o final`` and ``ECO_PASSES=1``, so that
+the stage's status read 0 and no second pass ran. The acceptance rule of ``77ac72e`` gives the same
+verdict on the pass's figures (``eco: result kept: setup 0.107 -> 0.043 ns, hold 0.012 -> 0.043 ns``
+in the Tcl check). ``run16/signoff_summary_trial_eco.txt``, both modes::
+
+    SIGNOFF FAIL h2dp (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 16
+     - Trial (ECO pass 1 kept)
+   * - setup, slow corner
+     - +0.107 ns
+     - +0.043 ns
+   * - hold, fast corner
+     - +0.012 ns
+     - +0.009 ns
+   * - capacitance pins over 300 fF
+     - 1
+     - 0
+   * - power
+     - 71.82 mW
+     - 71.83 mW
+
+Electrical now passes, with every other sign-off check, and the project checks pass except the listed
+floorplan row. The record check compared the figures with the ``runs/signoff.csv`` of ``77ac72e``, which
+was run 15's (setup +0.377 ns, 878 excepted endpoints), so it failed by design of the trial. Against run
+16's figures the setup difference, 64 ps, would lie within the check's 0.148 ns. This is a stitched block
+and not a run of one commit, so it stands here and not in the README's table.
+
+Two figures show how thin this is. Hold repair worked to +0.043 ns on the ECO's extraction, while sign-off's worst
+hold, +0.009 ns, is at an input port path, ``rx_ch1[74]`` to ``u_align1/word_new[74]`` (+0.023 ns in run 16
+without ECO), which the ECO read at or above +0.043 ns. Why the two read that port path 34 ps apart was not
+found. The worst setup path is the same ``u_rate``
+counter, 64 ps slower. Whether the hold buffers or the 85 clock nets that the ECO reroutes in every
+pass cost those 64 ps was not read. A full run with ``77ac72e`` can be expected near +0.04 ns of setup and
++0.01 ns of hold, met but with little to spare (worst paths in ``run16/worst_paths_trial_eco.txt``).
 
 The layout pictures are ``run16/layout.png`` (the whole die) and ``run16/channel_a.png`` and
 ``run16/channel_b.png`` (the two SRAM channels).
