@@ -2,7 +2,7 @@
 
 muntin-h2dp is the HDMI 2.0 to DisplayPort 1.2 datapath of a single-chip adapter. It aligns, deskews, decodes and descrambles the three TMDS channels of an HDMI receive PHY (eight characters per channel per 75 MHz receive clock), carries pixels, audio samples and InfoFrames through eight two-port SRAMs into the 135 MHz link clock, and drives four DisplayPort SST lanes (sixteen 8b/10b symbols per clock) with MSA, SDPs and transfer units sized from the measured Mvid. It is hardened on IHP SG13G2 with OpenROAD-flow-scripts.
 
-**Status: not signed off.** Run 16 is the latest run of one commit from synthesis to sign-off with nothing carried over: `make signoff SIGNOFF_ARGS=--record` in a clean clone of `51094f9` (RTL of `d0f69a2`, as runs 14 and 15), on twelve pinned threads, 4 h 53 min in all. It gives SIGNOFF FAIL with 27 checks passing and one failing: electrical, with one driver at 328.9 fF against 300 fF. Setup (+0.107 ns), hold (+0.012 ns), clock slew and port skew pass, and the clk_link tree meets its insertion and skew limits after the tree and on the routed block (2.250 and 0.458 ns). The capacitance pin is left because the ECO stage's first pass, which split that driver and took hold to +0.043 ns, spent setup down to +0.043 ns and was rejected by an acceptance rule that allowed no slack to fall by more than 20 ps. `77ac72e` keeps a pass whose slacks stay positive; a trial sign-off of run 16's routed block with that pass kept is in `runs/run16.rst`. No release has been made, because the release run has to be a full run with that rule. `runs/signoff.csv` and the table below are run 16's.
+**Status: not signed off.** Run 16 is the latest run of one commit from synthesis to sign-off with nothing carried over: `make signoff SIGNOFF_ARGS=--record` in a clean clone of `51094f9` (RTL of `d0f69a2`, as runs 14 and 15), on twelve pinned threads, 4 h 53 min in all. It gives SIGNOFF FAIL with 27 checks passing and one failing: electrical, with one driver at 328.9 fF against 300 fF. Setup (+0.107 ns), hold (+0.012 ns), clock slew and port skew pass, and the clk_link tree meets its insertion and skew limits after the tree and on the routed block (2.250 and 0.458 ns). The capacitance pin is left because the ECO stage's first pass, which split that driver and took hold to +0.043 ns, spent setup down to +0.043 ns and was rejected by an acceptance rule that allowed no slack to fall by more than 20 ps. `77ac72e` keeps a pass whose slacks stay positive. A trial sign-off of run 16's routed block with that pass kept (a stitched block, `runs/run16.rst`) passes every check but the record, which it compared with older figures, with setup +0.043 ns and hold +0.009 ns, so the margins that a full run with the new rule can be expected to leave are thin. No release has been made, because the release run has to be a full run with that rule. `runs/signoff.csv` and the table below are run 16's.
 
 ![Routed layout of run 16 with the eight SRAMs](runs/run16/layout.png)
 
@@ -82,7 +82,7 @@ It runs `signoff run signoff/h2dp.toml --only lock,design,bench,mutants,coverage
 
 ## Open items
 
-- Run 16's ECO pass was rejected (listed as `eco_stage`), so sign-off of the routed block fails electrical on one driver at 328.9 fF (listed as `h2dp:electrical`). The pass split that driver and took hold from +0.012 to +0.043 ns with 39 hold buffers, and setup fell from +0.107 to +0.043 ns, which the acceptance rule of the time refused. `77ac72e` keeps a pass whose setup and hold slacks stay at or above zero; `runs/run16.rst` has the trial sign-off of run 16's routed block with that pass kept. The next full run is the first with the rule.
+- Run 16's ECO pass was rejected (listed as `eco_stage`), so sign-off of the routed block fails electrical on one driver at 328.9 fF (listed as `h2dp:electrical`). The pass split that driver and took hold from +0.012 to +0.043 ns with 39 hold buffers, and setup fell from +0.107 to +0.043 ns, which the acceptance rule of the time refused. `77ac72e` keeps a pass whose setup and hold slacks stay at or above zero; `runs/run16.rst` has the trial sign-off of run 16's routed block with that pass kept: every check passes but the record (setup +0.043 ns, hold +0.009 ns, no capacitance pin). The next full run is the first with the rule.
 - The worst setup path of run 16 (+0.107 ns) is the 13-bit window counter of `u_rate`, which synthesis maps as a ripple chain of 24 minimum-size cells (6.66 ns). It passes, with less margin than run 15's +0.377 ns, and its slack stayed above each stage's setup repair margin, so no repair worked on it.
 - The floorplan check finds 12 cells in the channels that the plan does not put there (long-wire repeaters, a repair buffer, clock gates whose trees also reach registers outside the channel, a `u_steer` gate copy and one `u_packet` register); soft blockages do not keep them out, and an exclusive region over each channel (run 15's trial) failed detailed placement's site check for 94 of the channel's own cells (listed as `floorplan`).
 - Slack correlation at global route: 63 of the 100 worst clk_link endpoints read more than 0.37 ns better at sign-off (listed as `slack_correlation`). The global-route estimate routes each net between the centres of its global-route cells, so short nets read long (run 14: 7.70 m of global routes against 6.05 m routed). The Steiner estimate on the same database reads 1 of 100 beyond, but the ORFS stage script repairs on the global-route estimate.
