@@ -194,10 +194,23 @@ pass cost those 64 ps was not read. A full run with ``77ac72e`` can be expected 
 The layout pictures are ``run16/layout.png`` (the whole die) and ``run16/channel_a.png`` and
 ``run16/channel_b.png`` (the two SRAM channels).
 
+Flow bring-up on run 16
+-----------------------
+
+``make layer-rc slack-correlation margin-table`` ran on run 16's databases after the run (12 threads,
+14 minutes), with the figures in ``run16/layer_rc.txt``, ``run16/slack_correlation.txt`` and
+``run16/margin_table.txt``:
+
+* Layer RC: Metal2 to Metal5 within -0.8% to +7.0% of OpenRCX in capacitance and 0.4% in resistance, met.
+* Slack correlation: 44 of the 100 worst clk_link endpoints beyond 0.37 ns, mean +0.337 ns (run 15: 63,
+  +0.374 ns), still listed.
+* Margin table: no endpoint lost at any stage. The worst slack fell by 0.804 ns from placement to
+  sign-off, more than placement's margin of 0.5 ns, but the endpoints that met it at placement were not
+  the ones that set sign-off's worst slack. From the tree -0.215 ns, from global route -0.121 ns.
+
 Not done in this run
 --------------------
 
-The flow bring-up measurements (layer RC, slack correlation, margin table) were not run on run 16's
-databases, and no views were committed, since the run is not the release run. The antenna rounds of
+No views were committed, since the run is not the release run. The antenna rounds of
 detailed routing spent about 35 minutes on one net that repair did not change; which net it is was not
 read, and the routed block passes sign-off's antenna check.

@@ -10,7 +10,7 @@ muntin-h2dp is the HDMI 2.0 to DisplayPort 1.2 datapath of a single-chip adapter
 
 ## Targets and measured results
 
-Figures come from run 16 (record `runs/run16.rst`), the `make signoff` of a clean clone of `51094f9`, unless a row names another run. Sign-off figures come from the `signoff run` inside it, which also wrote `runs/signoff.csv`. The flow bring-up rows come from `make layer-rc`, `make slack-correlation` and `make margin-table` run on run 15's databases with the scripts of `c6771be`, and were not measured again on run 16. Run 16's ECO pass was rejected, so its sign-off figures are those of the routed block.
+Figures come from run 16 (record `runs/run16.rst`), the `make signoff` of a clean clone of `51094f9`, unless a row names another run. Sign-off figures come from the `signoff run` inside it, which also wrote `runs/signoff.csv`. The flow bring-up rows come from `make layer-rc`, `make slack-correlation` and `make margin-table` run on run 16's databases afterwards. Run 16's ECO pass was rejected, so its sign-off figures are those of the routed block.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -42,9 +42,9 @@ Figures come from run 16 (record `runs/run16.rst`), the `make signoff` of a clea
 | Pixels recovered per receive clock, 4K60 | at least 8.0 | 8.000 | run 16 bench | met on the RTL |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20; gate simulation passes (18 of 18). Two of the four survivors are proved equal by `make proof-mutants`, one of them only for ACR changes at least 6 receive clocks apart; the islands run's two ACR packets in one island do not tell that one apart (verification plan, Mutants) | run 16 | met |
 | Coverage | 90% of lines and branches | passes (3 of 3 items); 98.86% of lines and 97.65% of branches in run 15 on the same RTL | run 16 | met |
-| Layer RC (flow bring-up) | wire capacitance within 10% of OpenRCX on every routed layer | Metal2 to Metal5 within -0.8% to +7.0% (slow estimate against OpenRCX times 1.12), resistance within 0.4%; the fitted values come from run 4's block | run 15 | met |
-| Slack correlation (flow bring-up) | 100 worst clk_link endpoints at global route within 0.37 ns of sign-off's slow SPEF | 63 of 100 beyond, mean +0.374 ns (run 14: 46, +0.334 ns). The Steiner estimate on the same database: 1 of 100 beyond, mean +0.012 ns; the flow's repair at global route does not use it yet | run 15 | open, listed |
-| Margin table (flow bring-up) | no endpoint that met setup at a stage with its margin fails at sign-off | 0 at every stage, setup and hold; shifts to sign-off +0.065 ns from the tree, +0.081 ns from global route, -0.029 ns from detailed route | run 15 | met |
+| Layer RC (flow bring-up) | wire capacitance within 10% of OpenRCX on every routed layer | Metal2 to Metal5 within -0.8% to +7.0% (slow estimate against OpenRCX times 1.12), resistance within 0.4%; the fitted values come from run 4's block | run 16 | met |
+| Slack correlation (flow bring-up) | 100 worst clk_link endpoints at global route within 0.37 ns of sign-off's slow SPEF | 44 of 100 beyond, mean +0.337 ns (run 15: 63, +0.374 ns). The Steiner estimate on run 15's database: 1 of 100 beyond, mean +0.012 ns; the flow's repair at global route does not use it yet | run 16 | open, listed |
+| Margin table (flow bring-up) | no endpoint that met setup at a stage with its margin fails at sign-off | 0 at every stage, setup and hold; WNS shifts to sign-off -0.804 ns from placement (beyond its 0.5 ns margin in WNS, though no endpoint was lost), -0.215 ns from the tree, -0.121 ns from global route, 0 from the routed block | run 16 | met |
 | Sign-off (`signoff run signoff/h2dp.toml`) | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass; electrical fails on one capacitance pin of the routed block without ECO | run 16 | open |
 
 ## RTL freeze
@@ -85,7 +85,7 @@ It runs `signoff run signoff/h2dp.toml --only lock,design,bench,mutants,coverage
 - Run 16's ECO pass was rejected (listed as `eco_stage`), so sign-off of the routed block fails electrical on one driver at 328.9 fF (listed as `h2dp:electrical`). The pass split that driver and took hold from +0.012 to +0.043 ns with 39 hold buffers, and setup fell from +0.107 to +0.043 ns, which the acceptance rule of the time refused. `77ac72e` keeps a pass whose setup and hold slacks stay at or above zero; `runs/run16.rst` has the trial sign-off of run 16's routed block with that pass kept: every check passes but the record (setup +0.043 ns, hold +0.009 ns, no capacitance pin). The next full run is the first with the rule.
 - The worst setup path of run 16 (+0.107 ns) is the 13-bit window counter of `u_rate`, which synthesis maps as a ripple chain of 24 minimum-size cells (6.66 ns). It passes, with less margin than run 15's +0.377 ns, and its slack stayed above each stage's setup repair margin, so no repair worked on it.
 - The floorplan check finds 12 cells in the channels that the plan does not put there (long-wire repeaters, a repair buffer, clock gates whose trees also reach registers outside the channel, a `u_steer` gate copy and one `u_packet` register); soft blockages do not keep them out, and an exclusive region over each channel (run 15's trial) failed detailed placement's site check for 94 of the channel's own cells (listed as `floorplan`).
-- Slack correlation at global route: 63 of the 100 worst clk_link endpoints read more than 0.37 ns better at sign-off (listed as `slack_correlation`). The global-route estimate routes each net between the centres of its global-route cells, so short nets read long (run 14: 7.70 m of global routes against 6.05 m routed). The Steiner estimate on the same database reads 1 of 100 beyond, but the ORFS stage script repairs on the global-route estimate.
-- Release 1.0 is not made: the release run must be a full run of the flow with the ECO acceptance rule of `77ac72e`, and the hand-off views are committed, and held by sign-off's rebuilt check, with it. The flow bring-up results were not measured again on run 16.
+- Slack correlation at global route: 44 of the 100 worst clk_link endpoints read more than 0.37 ns better at sign-off in run 16 (run 15: 63; listed as `slack_correlation`). The global-route estimate routes each net between the centres of its global-route cells, so short nets read long (run 14: 7.70 m of global routes against 6.05 m routed). The Steiner estimate on the same database reads 1 of 100 beyond, but the ORFS stage script repairs on the global-route estimate.
+- Release 1.0 is not made: the release run must be a full run of the flow with the ECO acceptance rule of `77ac72e`, and the hand-off views are committed, and held by sign-off's rebuilt check, with it.
 - Of the four mutant survivors, `rx_timing`'s `event_valid` without reset is proved equal in function mode, and the ACR crossing's inverted request synchronizer only for ACR changes at least 6 receive clocks apart. The islands run now sends two ACR packets of different N and CTS in one data island and checks that the second pair takes effect; the mutant passes it, because it only shows the second `ACR_CTS` 2 link clocks sooner, which no rule of the interface specification forbids. The `rx_pixel_align` and `link_packer` survivors are argued from the specification, not proved.
 - The bench runs take 49 to 76 s together depending on the machine's load, above the 40 s aim; a profile puts about 90% of the time in the design's gated-clock evaluation (verification plan, Run time). CI took 29 minutes on the last landing, against the 20-minute aim.
