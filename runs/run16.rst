@@ -204,9 +204,10 @@ Flow bring-up on run 16
 * Layer RC: Metal2 to Metal5 within -0.8% to +7.0% of OpenRCX in capacitance and 0.4% in resistance, met.
 * Slack correlation: 44 of the 100 worst clk_link endpoints beyond 0.37 ns, mean +0.337 ns (run 15: 63,
   +0.374 ns), still listed.
-* Margin table: no endpoint lost at any stage. The worst slack fell by 0.804 ns from placement to
-  sign-off, more than placement's margin of 0.5 ns, but the endpoints that met it at placement were not
-  the ones that set sign-off's worst slack. From the tree -0.215 ns, from global route -0.121 ns.
+* Margin table: no endpoint lost at any stage, because no endpoint fails setup at sign-off. The worst
+  slack fell by 0.804 ns from placement to sign-off, more than placement's margin of 0.5 ns (run 15:
+  -0.524 ns), so that margin no longer covers the measured shift; from the tree -0.215 ns and from global
+  route -0.121 ns, within their margins of 0.3 and 0.2 ns. The placement margin was not changed.
 
 Not done in this run
 --------------------

@@ -44,7 +44,7 @@ Figures come from run 16 (record `runs/run16.rst`), the `make signoff` of a clea
 | Coverage | 90% of lines and branches | passes (3 of 3 items); 98.86% of lines and 97.65% of branches in run 15 on the same RTL | run 16 | met |
 | Layer RC (flow bring-up) | wire capacitance within 10% of OpenRCX on every routed layer | Metal2 to Metal5 within -0.8% to +7.0% (slow estimate against OpenRCX times 1.12), resistance within 0.4%; the fitted values come from run 4's block | run 16 | met |
 | Slack correlation (flow bring-up) | 100 worst clk_link endpoints at global route within 0.37 ns of sign-off's slow SPEF | 44 of 100 beyond, mean +0.337 ns (run 15: 63, +0.374 ns). The Steiner estimate on run 15's database: 1 of 100 beyond, mean +0.012 ns; the flow's repair at global route does not use it yet | run 16 | open, listed |
-| Margin table (flow bring-up) | no endpoint that met setup at a stage with its margin fails at sign-off | 0 at every stage, setup and hold; WNS shifts to sign-off -0.804 ns from placement (beyond its 0.5 ns margin in WNS, though no endpoint was lost), -0.215 ns from the tree, -0.121 ns from global route, 0 from the routed block | run 16 | met |
+| Margin table (flow bring-up) | no endpoint that met setup at a stage with its margin fails at sign-off | 0 at every stage, setup and hold; WNS shifts to sign-off -0.804 ns from placement (beyond its 0.5 ns margin, not yet changed; nothing is lost because no endpoint fails at sign-off), -0.215 ns from the tree, -0.121 ns from global route, 0 from the routed block | run 16 | met |
 | Sign-off (`signoff run signoff/h2dp.toml`) | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass; electrical fails on one capacitance pin of the routed block without ECO | run 16 | open |
 
 ## RTL freeze
