@@ -118,9 +118,14 @@ route: grt
 # ECO_PASSES passes: each pass starts from the last kept result, since the
 # wires of the cells that a pass adds are known only after its own route
 # (run 10's first pass left hold -0.095 ns at scan inputs behind its new
-# clock buffers). A rejected pass writes no 5_route.odb, so the next stage
-# takes the last kept database. The stage's status (0 if its first pass was
-# kept) is recorded and judged by the signoff target.
+# clock buffers). A further pass runs only while the kept result leaves a
+# negative slack or a slew or capacitance violation (pass_N.left): each pass
+# reroutes every clock net again and takes about 45 minutes, and on run 16's
+# routed block the first pass left +0.043 ns setup and hold at the ECO's
+# extraction and passed sign-off's slack and electrical checks. A rejected
+# pass writes no 5_route.odb, so the next stage takes the last kept
+# database. The stage's status (0 if its first pass was kept) is recorded
+# and judged by the signoff target.
 ECO_DIR := $(BUILD)/eco
 ECO_PASSES ?= 2
 eco: route
@@ -132,14 +137,22 @@ eco: route
 	    cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb || exit 1; \
 	    if [ $$pass -eq 1 ]; then start=$(REPORTS)/5_route_drc.rpt; else start=$(REPORTS)/5_eco_drc.rpt; fi; \
 	    cp $$start $(REPORTS)/5_eco_start_drc.rpt || exit 1; \
+	    rm -f $(REPORTS)/5_4_eco_left.txt $(ECO_DIR)/pass_$$pass.left; \
 	    $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_pass$$pass; \
 	    status=$$?; \
 	    echo $$status > $(ECO_DIR)/pass_$$pass.status; \
+	    if [ $$status = 0 ]; then cp $(REPORTS)/5_4_eco_left.txt $(ECO_DIR)/pass_$$pass.left || exit 1; fi; \
 	    grep -E "^(worst slack|eco:|Error)" $(LOGS)/5_4_eco_pass$$pass.log; \
 	    echo "ECO pass $$pass run, status in pass_$$pass.status" > $(ECO_DIR)/pass_$$pass.done; \
 	  fi; \
 	  if [ $$pass -eq 1 ]; then echo $$status > $(ECO_DIR)/eco.status; fi; \
 	  if [ "$$status" != 0 ]; then break; fi; \
+	  left=$(ECO_DIR)/pass_$$pass.left; \
+	  awk 'NF == 8 && $$1 == "setup" && $$3 == "hold" && $$5 == "slew" && $$7 == "capacitance" {ok = 1} END {exit !ok}' $$left \
+	    || { echo "eco: pass $$pass left no readable $$left"; exit 1; }; \
+	  if awk '{exit !($$2 >= 0 && $$4 >= 0 && $$6 == 0 && $$8 == 0)}' $$left; then \
+	    echo "eco: pass $$pass left $$(cat $$left): no further pass"; break; \
+	  fi; \
 	done
 
 final: eco

@@ -269,4 +269,14 @@ check_placement
 set after_eco [eco_settle $::env(RESULTS_DIR)/5_4_eco_routed.odb 5]
 eco_accept $before_eco $after_eco $violations_before \
   [eco_route_violations $::env(REPORTS_DIR)/5_eco_drc.rpt] $antennas_before [check_antennas]
+
+# What the kept result leaves for a further pass, on the extraction that
+# eco_accept judged: the eco target runs another pass only while a slack is
+# negative or a slew or capacitance limit is broken
+set left [list setup [format %.4f [dict get $after_eco setup]] hold [format %.4f [dict get $after_eco hold]] \
+  slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]]
+set handle [open $::env(REPORTS_DIR)/5_4_eco_left.txt w]
+puts $handle $left
+close $handle
+puts "eco: left for a further pass: $left"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
