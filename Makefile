@@ -147,12 +147,9 @@ eco: route
 	  fi; \
 	  if [ $$pass -eq 1 ]; then echo $$status > $(ECO_DIR)/eco.status; fi; \
 	  if [ "$$status" != 0 ]; then break; fi; \
-	  left=$(ECO_DIR)/pass_$$pass.left; \
-	  awk 'NF == 8 && $$1 == "setup" && $$3 == "hold" && $$5 == "slew" && $$7 == "capacitance" {ok = 1} END {exit !ok}' $$left \
-	    || { echo "eco: pass $$pass left no readable $$left"; exit 1; }; \
-	  if awk '{exit !($$2 >= 0 && $$4 >= 0 && $$6 == 0 && $$8 == 0)}' $$left; then \
-	    echo "eco: pass $$pass left $$(cat $$left): no further pass"; break; \
-	  fi; \
+	  scripts/eco_left.sh $(ECO_DIR)/pass_$$pass.left; left=$$?; \
+	  if [ $$left = 0 ]; then break; fi; \
+	  if [ $$left != 1 ]; then exit 1; fi; \
 	done
 
 final: eco
@@ -311,6 +308,14 @@ test-checks:
 	! $(PYTHON) scripts/channel_congestion.py tests/cases/congestion_overflow \
 	  tests/cases/congestion_overflow/grt_trial.log > $(TESTS)/congestion.txt
 	grep -E "FAIL channel A: 9 gcells over capacity" $(TESTS)/congestion.txt
+	scripts/eco_left.sh tests/cases/eco_left_clear.txt
+	for case in hold capacitance; do \
+	  scripts/eco_left.sh tests/cases/eco_left_$$case.txt; test $$? -eq 1 || exit 1; \
+	done
+	for case in short two_lines; do \
+	  scripts/eco_left.sh tests/cases/eco_left_$$case.txt; test $$? -eq 2 || exit 1; \
+	done
+	scripts/eco_left.sh $(TESTS)/no_such.left; test $$? -eq 2
 	! scripts/known_miss.sh floorplan true
 	! scripts/known_miss.sh unlisted_check false
 	! scripts/recorded_status.sh $(TESTS)/no_such.status
