@@ -398,10 +398,18 @@ test-bench-checks:
 	@echo "test-bench-checks: every bench check failed on its broken copy"
 
 # Continuous integration: function checks, then the flow through global placement
+# The function checks run beside the flow (about 18 minutes each)
+CI_FUNCTION_JOBS ?= 6
 ci:
-	signoff run signoff/h2dp.toml --only lock,design,bench,mutants,coverage --out build/ci/function -j 6
-	tclsh scripts/test_scan_tail.tcl
-	$(MAKE) ci-flow
+	mkdir -p build/ci
+	signoff run signoff/h2dp.toml --only lock,design,bench,mutants,coverage --out build/ci/function \
+	  -j $(CI_FUNCTION_JOBS) > build/ci/function.log 2>&1 & function_pid=$$!; \
+	status=0; \
+	tclsh scripts/test_scan_tail.tcl || status=1; \
+	$(MAKE) ci-flow || status=1; \
+	wait $$function_pid || status=1; \
+	cat build/ci/function.log; \
+	exit $$status
 
 # Layout picture of a stage's database (ODB, OUT, optional HIGHLIGHT units)
 picture:
