@@ -16,6 +16,32 @@ sdc = ["constraints/h2dp_func.sdc"]
 name = "shift"
 sdc = ["constraints/h2dp_shift.sdc"]
 
+# Committed hand-off views, held to those that make build-views writes from
+# the final database
+[[rebuilt]]
+committed = "views/h2dp_top.lef"
+built = "build/h2dp/views/h2dp_top.lef"
+
+[[rebuilt]]
+committed = "views/h2dp_top_slow.lib"
+built = "build/h2dp/views/h2dp_top_slow.lib"
+
+[[rebuilt]]
+committed = "views/h2dp_top_typ.lib"
+built = "build/h2dp/views/h2dp_top_typ.lib"
+
+[[rebuilt]]
+committed = "views/h2dp_top_fast.lib"
+built = "build/h2dp/views/h2dp_top_fast.lib"
+
+[[rebuilt]]
+committed = "views/h2dp_top_func.sdc"
+built = "build/h2dp/views/h2dp_top_func.sdc"
+
+[[rebuilt]]
+committed = "views/h2dp_top_shift.sdc"
+built = "build/h2dp/views/h2dp_top_shift.sdc"
+
 # The kit's main rules only, as a release run of this size takes them. The
 # extra rules took over an hour on a die of this area.
 [decks]
