@@ -374,7 +374,7 @@ Budgets at the slow corner
    * - fill accumulator
      - the add and select loop closes in one link cycle, in one placed cluster
 
-The stage margins are 0.5, 0.3, 0.2 and 0.1 ns at placement, clock tree, global route and detailed route. Run 15's margin table (clk_link, slow corner), the first with the new tree, measured the shift of the worst slack from each stage to sign-off at -0.524, +0.065, +0.081 and -0.029 ns (run 14: -0.943, +0.739, -0.041 and +0.077 ns), and in both runs no endpoint that met setup or hold at a stage failed at sign-off. The margins of the tree, global route and detailed route cover their shifts. Placement's 0.5 ns falls 0.024 ns short of its shift, which the tree stage's repair takes up. The margins are kept.
+The stage margins are 0.5, 0.3, 0.2 and 0.1 ns at placement, clock tree, global route and detailed route. The margin table of run 17, the release run (clk_link, slow corner), measured the shift of the worst slack from each stage to sign-off at -0.361, -0.263, -0.023 and -0.003 ns, so every margin covers its stage's shift, and no endpoint that met setup or hold at a stage failed at sign-off. Run 16, with the same RTL and flow, measured -0.804 ns from placement. The two runs differ from placement on because the order of the channel cells did not repeat from run to run (run 17's record), which shows how far the placement figure can move. Placement runs no setup repair of its own, and the tree stage repairs setup to its 0.3 ns margin, so the placement margin is a figure of the margin table and decides nothing in the flow. The margins are kept.
 
 Flow
 ----

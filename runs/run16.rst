@@ -45,8 +45,8 @@ Stages
    * - detailed route
      -
      -
-     - no violation after 42 minutes; then six antenna rounds (6, 1, 1, 1, 1 and 1 nets), in which the
-       last four inserted no diode and left the same net, until the stage's limit
+     - no violation after 42 minutes; then five antenna rounds on 40, 6, 1, 1 and 1 violations (72, 22,
+       1, 1 and 1 diodes inserted), after which none was left
      - 100 min
    * - routed block with fill, extracted (ECO start, both clocks)
      - +0.107
@@ -213,5 +213,7 @@ Not done in this run
 --------------------
 
 No views were committed, since the run is not the release run. The antenna rounds of
-detailed routing spent about 35 minutes on one net that repair did not change; which net it is was not
-read, and the routed block passes sign-off's antenna check.
+detailed routing took about 35 minutes. A first reading of the log said that the last rounds inserted no
+diode and left the same net; read again in the session of run 17, the log shows one diode inserted in
+each of the last three rounds (``GRT-0015``) and no violation after the last one. Which net they were on was
+not read, and the routed block passes sign-off's antenna check.

@@ -176,3 +176,13 @@ One row per flow run that decided something. Figures are from the slow corner (1
      - 0 router violations; sign-off routing, drc (main rules), lvs and antenna pass
      - 1,506,386 (final)
      - ``run16.rst``
+   * - 17
+     - ``d0f69a2`` (``make signoff`` of a clean clone of ``3cb950f``)
+     - sign-off, both modes: SIGNOFF FAIL, 27 checks pass, clocks fails (3 pins over 150 ps); the routed clk_link skew check fails (0.673 ns)
+     - +0.416 (placement), +0.475 (tree), +0.235 (global route), +0.215 (routed, both clocks), +0.212 (sign-off)
+     - 0 at sign-off
+     - +0.045 fast at sign-off, after the ECO's first pass
+     - 0
+     - 0 router violations; sign-off routing, drc (main rules), lvs and antenna pass
+     - 1,504,462 (final)
+     - ``run17.rst``

@@ -1,15 +1,15 @@
 name,figure,value
 h2dp,bench_pixels_per_rx_clock,8
-h2dp,cell_area_um2,1.50639e+06
+h2dp,cell_area_um2,1.50446e+06
 h2dp,core_area_um2,3.89791e+06
 h2dp,die_area_um2,3.99341e+06
-h2dp,excepted_endpoints,880
+h2dp,excepted_endpoints,920
 h2dp,exceptions,14
-h2dp,hold_slack_ns,0.012286
+h2dp,hold_slack_ns,0.045057
 h2dp,max_delays_ns,7.407
 h2dp,period_ns,7.407
-h2dp,power_mw,71.8223
-h2dp,setup_slack_ns,0.107051
+h2dp,power_mw,71.8153
+h2dp,setup_slack_ns,0.212358
 h2dp,synth_cells,64631
-h2dp,timed_endpoints,76815
-h2dp,wire_length_um,5.82265e+06
+h2dp,timed_endpoints,76851
+h2dp,wire_length_um,5.77841e+06
