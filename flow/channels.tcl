@@ -79,7 +79,12 @@ proc channel_cells {sram} {
     set centroid [expr {[tcl::mathop::+ {*}$positions] / [llength $positions]}]
     lappend cells [list $centroid $gate]
   }
-  return [lsort -unique -index 1 $cells]
+
+  # One entry a cell, in name order: the cells' handles order differently
+  # from run to run, and cells with the same target keep this order in the rows
+  set unique [dict create]
+  foreach entry $cells { dict set unique [[lindex $entry 1] getName] $entry }
+  return [lmap name [lsort [dict keys $unique]] {dict get $unique $name}]
 }
 
 proc place_in_rows {cells rows} {
