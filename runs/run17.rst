@@ -164,7 +164,7 @@ Project checks
        gates, ``u_packet``'s audio and SDP word gates, ``buf_8`` long-wire repeaters and a repair buffer
        (``run17/floorplan.txt``)
 
-The routed block's clk_link skew is new. The same check read 0.406 ns on the global-route estimate and
+The routed block's clk_link skew is new. The same check read 0.406 ns on the global-route database with Steiner wire estimates and
 0.675 ns on the routed block before the ECO (``run17/clock_route_slow.txt``), so the ECO did not cause
 it. The earliest sinks, at 1.744 ns, are east-region registers of ``u_steer``, ``u_sdp`` and
 ``u_packer`` hung directly on level-6 tree buffers (``clkbuf_6_45_0_clk_link_regs``, ``clkbuf_6_37_0``,
@@ -186,8 +186,8 @@ written the SPEF (three threads on cores 12 to 14, beside the sign-off), with th
   +0.337 ns), still listed.
 * Margin table: no endpoint lost at any stage. The worst slack moved by -0.361, -0.263, -0.023 and
   -0.003 ns from placement, the tree, global route and the routed block to sign-off, each within its
-  stage's margin of 0.5, 0.3, 0.2 and 0.1 ns. The clock rows show the skew rising by 0.27 ns from global
-  route to the routed block.
+  stage's margin of 0.5, 0.3, 0.2 and 0.1 ns. The clock rows show the skew rising by 0.27 ns from the
+  global-route database, read with Steiner wire estimates, to the routed block.
 
 The layout pictures are ``run17/layout.png`` (the whole die) and ``run17/channel_a.png`` and
 ``run17/channel_b.png`` (the two SRAM channels).
