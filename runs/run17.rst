@@ -170,7 +170,16 @@ it. The earliest sinks, at 1.744 ns, are east-region registers of ``u_steer``, `
 ``u_packer`` hung directly on level-6 tree buffers (``clkbuf_6_45_0_clk_link_regs``, ``clkbuf_6_37_0``,
 ``clkbuf_6_44_0`` and others), and the latest, at 2.417 ns, is the video0 SRAM's ``B_CLK`` behind the
 tree's balancing delay buffer ``delaybuf_34``. Run 16's routed block read 0.458 ns with the same flow,
-so how much of this is the placement that the channel order changed was not separated. It stands in
+so how much of this is the placement that the channel order changed was not separated.
+
+Read sink by sink against the global-route database with Steiner wire estimates, most sinks moved by
+-0.07 to +0.12 ns, while the video0 SRAM's ``B_CLK`` moved by +0.325 ns and bank 0's capture registers
+by +0.275 ns. On the path to that ``B_CLK`` (``run17/video0_bclk_path.txt``), the net from the tree's
+balancing buffer ``delaybuf_31`` to ``delaybuf_32`` carries 0.182 pF routed against 0.050 pF estimated,
+which slows ``delaybuf_32`` from 0.100 to 0.207 ns, and the net of ``u_video_fifo/delaybuf_35`` doubles
+from 0.108 to 0.229 pF. So the routed wires of the delay chain in front of that SRAM are far longer
+than the estimate took them to be; whether the buffers stand apart or the route detours was not read.
+Without that branch the skew would still be about 0.62 ns. It stands in
 ``signoff/pending`` as ``clock_tree`` with these figures, and no attempt at its cause was made in this
 session.
 
