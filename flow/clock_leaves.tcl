@@ -18,17 +18,19 @@ foreach pin [get_pins -hierarchical */CLK] {
   dict lappend leaf_groups [get_full_name $net] $pin
 }
 
-# clk_rx pins far from their driver join them whatever the estimate reads,
-# since the estimate of a long leaf wire can be far too low: run 15's
+# Pins far from their driver join them whatever the estimate reads, since
+# the estimate of a long leaf wire can be far too low: run 15's
 # u_packet/sdp_wr_data[16], 665 um from its driver, read 88 ps here and
-# 214 ps at sign-off. clk_link pins are left to the slew estimate, because
-# a buffer's delay at its far pins took the tree past its skew limit (run
-# 15's placement: 0.608 ns against 0.540 ns without them).
+# 214 ps at sign-off, and run 17's u_steer/queue[638], 930 um away, 140 ps
+# here and 220 ps. clk_link pins join only beyond 600 um, because at 400 um
+# the buffers' delay took the tree past its skew limit (run 15's placement:
+# 0.608 ns against 0.540 ns without them).
 set leaf_far 400.0
+set leaf_far_link 600.0
 set leaf_far_pins 0
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach pin [get_pins -hierarchical */CLK] {
-  if {"clk_link" in [lmap clock [get_property $pin clocks] {get_property $clock name}]} continue
+  set reach [expr {"clk_link" in [lmap clock [get_property $pin clocks] {get_property $clock name}] ? $leaf_far_link : $leaf_far}]
   set net [get_nets -quiet -of_objects $pin]
   if {![llength $net]} continue
   set name [get_full_name $net]
@@ -37,11 +39,11 @@ foreach pin [get_pins -hierarchical */CLK] {
   if {[llength $driver] != 1} continue
   lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] dx dy
   lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-  if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) <= $leaf_far} continue
+  if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) <= $reach} continue
   dict lappend leaf_groups $name $pin
   incr leaf_far_pins
 }
-puts "clock leaves: $leaf_far_pins clk_rx register clock pins over [expr {round($leaf_far)}] um from their driver"
+puts "clock leaves: $leaf_far_pins register clock pins far from their driver (clk_rx over [expr {round($leaf_far)}] um, clk_link over [expr {round($leaf_far_link)}] um)"
 
 # Pins of one net more than 100 um apart get a buffer each: at the mean of
 # two registers 1,900 um apart, one buffer left both on 950 um wires (run 14's
@@ -78,4 +80,4 @@ dict for {name pins} $leaf_groups {
       [expr {$worst * 1000}] $x $y]
   }
 }
-puts "clock leaves: $leaf_buffers buffers for register clock pins over [expr {round($leaf_limit * 1000)}] ps or [expr {round($leaf_far)}] um from their driver"
+puts "clock leaves: $leaf_buffers buffers for register clock pins over [expr {round($leaf_limit * 1000)}] ps or far from their driver"

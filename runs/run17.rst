@@ -183,6 +183,24 @@ Without that branch the skew would still be about 0.62 ns. It stands in
 ``signoff/pending`` as ``clock_tree`` with these figures, and no attempt at its cause was made in this
 session.
 
+Trial: leaf buffers for far clk_link pins
+-----------------------------------------
+
+After the run, its placed database went through the tree stage again (ORFS ``do-4_1_cts``, twelve
+threads) with ``flow/clock_leaves.tcl`` giving clk_link register clock pins more than 600 um from their
+driver a buffer of their own, as it does for clk_rx pins beyond 400 um (``run17/trial_leaves_cts.txt``).
+Six clk_link pins joined, and five more buffers went in, among them two for the three pins that failed
+sign-off::
+
+    clock leaves: clknet_2_2__leaf_u_steer_g_group_2_group_clk_copy_1, 1 loads up to 136 ps, buffer at 2018.4 1394.8 um
+    clock leaves: clknet_2_2__leaf_u_steer_g_group_2_group_clk_copy_1, 2 loads up to 140 ps, buffer at 2056.3 1222.8 um
+    clock leaves: 19 buffers for register clock pins over 150 ps or 400 um from their driver
+
+The tree's figures after the stage are those of run 17 (clk_link 2.378 / 0.503 ns slow, 1.098 / 0.265 ns
+fast; clk_rx 2.403 / 0.584 ns slow), so the buffers did not move the tree's extremes. Whether the
+routed slew then passes was not seen, since the trial was not routed. The change is in the flow for the
+next run (``flow/clock_leaves.tcl``).
+
 Flow bring-up on run 17
 -----------------------
 
