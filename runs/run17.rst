@@ -177,9 +177,13 @@ Read sink by sink against the global-route database with Steiner wire estimates,
 by +0.275 ns. On the path to that ``B_CLK`` (``run17/video0_bclk_path.txt``), the net from the tree's
 balancing buffer ``delaybuf_31`` to ``delaybuf_32`` carries 0.182 pF routed against 0.050 pF estimated,
 which slows ``delaybuf_32`` from 0.100 to 0.207 ns, and the net of ``u_video_fifo/delaybuf_35`` doubles
-from 0.108 to 0.229 pF. So the routed wires of the delay chain in front of that SRAM are far longer
-than the estimate took them to be; whether the buffers stand apart or the route detours was not read.
-Without that branch the skew would still be about 0.62 ns. It stands in
+from 0.108 to 0.229 pF. The chain's buffers ``delaybuf_29`` to ``delaybuf_31`` stand at y = 1,160 um, just above the video0
+SRAM (y = 1,019 to 1,156 um, x = 752 to 1,454 um), and ``delaybuf_32`` to ``delaybuf_34`` at y = 1,002 um,
+below it, beside its pins. The net between them is 183 um in a straight line, which the Steiner
+estimate takes, but the SRAM blocks Metal1 to Metal4 there, and 0.182 pF is the capacitance of some
+900 um of routed wire, so the route goes round the SRAM's end. The tree builder placed that chain
+across the macro after the tree stage and nothing moved it. Without that branch the skew would still
+be about 0.62 ns. It stands in
 ``signoff/pending`` as ``clock_tree`` with these figures, and no attempt at its cause was made in this
 session.
 
