@@ -181,7 +181,7 @@ from 0.108 to 0.229 pF. The chain's buffers ``delaybuf_29`` to ``delaybuf_31`` s
 SRAM (y = 1,019 to 1,156 um, x = 752 to 1,454 um), and ``delaybuf_32`` to ``delaybuf_34`` at y = 1,002 um,
 below it, beside its pins. The net between them is 183 um in a straight line, which the Steiner
 estimate takes, but the SRAM blocks Metal1 to Metal4 there, and 0.182 pF is the capacitance of some
-900 um of routed wire, so the route goes round the SRAM's end. The tree builder placed that chain
+900 um of routed wire, which fits a route round the SRAM's end (the route itself was not read). The tree builder placed that chain
 across the macro after the tree stage and nothing moved it. Without that branch the skew would still
 be about 0.62 ns. It stands in
 ``signoff/pending`` as ``clock_tree`` with these figures, and no attempt at its cause was made in this
