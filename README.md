@@ -82,8 +82,8 @@ It runs `signoff run signoff/h2dp.toml --only lock,design,bench,mutants,coverage
 
 ## Open items
 
-- Sign-off's clocks check fails on run 17: 3 `u_steer` register clock pins at 213.65 to 220.36 ps against 150 ps at the typical corner. They are loads of one leaf net of a gate copy, `clknet_2_2__leaf_u_steer_g_group_2_group_clk_copy_1`, whose `buf_16` driver stands 690 to 930 um away. The tree stage's leaf buffers for far pins served `clk_rx` only, since on run 15's placement the same buffers at 400 um on clk_link pins took the tree over its skew limit. They now serve clk_link pins beyond 600 um as well: a trial of the tree stage on run 17's placement gave these three pins two buffers and left the tree's insertion and skew as they were (`runs/run17.rst`), but no routed run has used the change yet.
-- The clock check on run 17's routed block fails: clk_link skew 0.673 ns at the slow corner against 0.6 ns (listed as `clock_tree`). It was 0.503 ns after the tree and 0.406 ns on the global-route database with Steiner wire estimates, and 0.675 ns on the routed block before the ECO. The earliest sinks are east-region registers hung directly on level-6 tree buffers (1.744 ns), the latest the video0 SRAM's `B_CLK` behind the tree's balancing delay buffers (2.417 ns), which moved by +0.325 ns from the Steiner estimate because the tree put that delay chain across the SRAM, three buffers above it and three below, and the net between them carries 0.182 pF routed against 0.050 pF estimated, which fits a route round the SRAM's end; without that branch the skew would be about 0.62 ns. Run 16 read 0.458 ns with the same flow. No attempt at the cause has been made yet.
+- Sign-off's clocks check fails on run 17 (listed as `h2dp:clocks`): 3 `u_steer` register clock pins at 213.65 to 220.36 ps against 150 ps at the typical corner. They are loads of one leaf net of a gate copy, `clknet_2_2__leaf_u_steer_g_group_2_group_clk_copy_1`, whose `buf_16` driver stands 690 to 930 um away. The tree stage's leaf buffers for far pins served `clk_rx` only, since on run 15's placement the same buffers at 400 um on clk_link pins took the tree over its skew limit. They now serve clk_link pins beyond 600 um as well: a trial of the tree stage on run 17's placement gave these three pins two buffers and left the tree's insertion and skew as they were (`runs/run17.rst`), but no routed run has used the change yet.
+- The clock check on run 17's routed block fails: clk_link skew 0.673 ns at the slow corner against 0.6 ns (listed as `clock_tree`). It was 0.503 ns after the tree and 0.406 ns on the global-route database with Steiner wire estimates, and 0.675 ns on the routed block before the ECO. The earliest sinks are east-region registers hung directly on level-6 tree buffers (1.744 ns), the latest the video0 SRAM's `B_CLK` behind the tree's balancing delay buffers (2.417 ns), which moved by +0.325 ns from the Steiner estimate because the tree put that delay chain across the SRAM, three buffers above it and three below, and the net between them carries 0.182 pF routed against 0.050 pF estimated, which fits a route round the SRAM's end; without that branch the skew would be about 0.62 ns. Run 16 read 0.458 ns with the same flow. No fix has been tried yet.
 - A run of the flow does not repeat exactly. `flow/channels.tcl` drops duplicate channel cells by sorting their handles, whose order follows the session's heap addresses, so cells with the same target can land in other rows from one run to the next. Runs 16 and 17, on the same RTL and flow, differ from placement on (+0.911 against +0.416 ns at placement, 12 against 37 cells in the channels, 0.458 against 0.673 ns of routed skew). The fix, which orders the cells by name, changes the flow's result and was committed after run 17 (`runs/run17.rst`); no run has used it yet.
 - The floorplan check finds 37 cells in run 17's channels that the plan does not put there (run 16: 12): the audio FIFO's capture gates and `u_packet`'s word gates, whose trees also reach registers outside the channel, long-wire repeaters of nets that cross the SRAM block through the channel, and a repair buffer. Soft blockages do not keep them out, and an exclusive region over each channel (run 15's trial) failed detailed placement's site check for 94 of the channel's own cells (listed as `floorplan`).
 - Slack correlation at global route: 52 of the 100 worst clk_link endpoints read more than 0.37 ns better at sign-off in run 17 (run 16: 44; listed as `slack_correlation`). The global-route estimate routes each net between the centres of its global-route cells, so short nets read long (run 14: 7.70 m of global routes against 6.05 m routed). The Steiner estimate on run 15's database reads 1 of 100 beyond, but the ORFS stage script repairs on the global-route estimate.
