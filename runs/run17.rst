@@ -182,7 +182,10 @@ SRAM (y = 1,019 to 1,156 um, x = 752 to 1,454 um), and ``delaybuf_32`` to ``dela
 below it, beside its pins. The net between them is 183 um in a straight line, which the Steiner
 estimate takes, but the SRAM blocks Metal1 to Metal4 there, and 0.182 pF is the capacitance of some
 900 um of routed wire, which fits a route round the SRAM's end (the route itself was not read). The tree builder placed that chain
-across the macro after the tree stage and nothing moved it. Without that branch the skew would still
+across the macro, and nothing after the tree moved it. A count on the tree stage's database of the
+clock connections, driver to load, whose every L-shaped route would cross an SRAM found 59 in run 17
+and 48 in run 16 (a Tcl script on ``4_cts.odb``, not kept in the repository), so run 17's case is one
+of many that the Steiner estimate reads short. Without that branch the skew would still
 be about 0.62 ns. It stands in
 ``signoff/pending`` as ``clock_tree`` with these figures, and no attempt at its cause was made in this
 session.
