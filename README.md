@@ -2,7 +2,7 @@
 
 muntin-h2dp is the HDMI 2.0 to DisplayPort 1.2 datapath of a single-chip adapter. It aligns, deskews, decodes and descrambles the three TMDS channels of an HDMI receive PHY (eight characters per channel per 75 MHz receive clock), carries pixels, audio samples and InfoFrames through eight two-port SRAMs into the 135 MHz link clock, and drives four DisplayPort SST lanes (sixteen 8b/10b symbols per clock) with MSA, SDPs and transfer units sized from the measured Mvid. It is hardened on IHP SG13G2 with OpenROAD-flow-scripts.
 
-**Status: not signed off.** Run 17 is the latest run of one commit from synthesis to sign-off with nothing carried over: `make signoff SIGNOFF_ARGS=--record` in a clean clone of `3cb950f` (RTL of `d0f69a2`, as runs 14 to 16), on twelve pinned threads, 4 h 15 min in all. It gives SIGNOFF FAIL with 27 checks passing and one failing: clocks, with 3 register clock pins of one `u_steer` gated leaf net at 220.36 ps against 150 ps at the typical corner. Setup (+0.212 ns), hold (+0.045 ns), electrical, drc, lvs, power and drop pass, and the ECO stage kept its first pass and needed no second. Of the project's own checks, the clock check on the routed block fails on clk_link skew (0.673 ns against 0.6 ns at the slow corner) and the floorplan check fails as listed (37 cells in the channels). Runs 16 and 17 have the same RTL and flow but differ from placement on, because the flow's channel-cell order did not repeat from run to run; the fix follows the run. Run 17 was meant as the release run, so its hand-off views are committed under `views/`; release 1.0 has not been made, since the run is not signed off and its two clock misses are new. `runs/signoff.csv` and the table below are run 17's.
+**Status: not signed off.** Run 17 is the latest run of one commit from synthesis to sign-off with nothing carried over: `make signoff SIGNOFF_ARGS=--record` in a clean clone of `3cb950f` (RTL of `d0f69a2`, as runs 14 to 16), on twelve pinned threads, 4 h 15 min in all. It gives SIGNOFF FAIL with 27 checks passing and one failing: clocks, with 3 register clock pins of one `u_steer` gated leaf net at 220.36 ps against 150 ps at the typical corner. Setup (+0.212 ns), hold (+0.045 ns), electrical, drc, lvs, power and drop pass, and the ECO stage kept its first pass and needed no second. Of the project's own checks, the clock check on the routed block fails on clk_link skew (0.673 ns against 0.6 ns at the slow corner) and the floorplan check fails as listed (37 cells in the channels). Runs 16 and 17 have the same RTL and flow but differ from placement on, because the flow's channel-cell order did not repeat from run to run. The fix for that (`72e9948`) and leaf buffers for far clk_link clock pins (`50d9abb`) came after the run, and no full run has used them yet. Run 17 was meant as the release run, so its hand-off views are committed under `views/`; release 1.0 has not been made, since the run is not signed off and its two clock misses are new. `runs/signoff.csv` and the table below are run 17's.
 
 ![Routed layout of run 17 with the eight SRAMs](runs/run17/layout.png)
 
