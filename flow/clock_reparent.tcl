@@ -48,10 +48,14 @@ proc reparent_point {iterm} {
 }
 
 # Manhattan distance, plus twice the way out to the nearer end of any SRAM
-# that the straight line crosses, or -1 with no crossing as the detour
+# that the straight line crosses, or -1 with no crossing as the detour; the
+# third element lists the indices of the SRAMs crossed
 proc reparent_distance {x0 y0 x1 y1} {
   set detour -1
+  set crossed {}
+  set index -1
   foreach box $::reparent_srams {
+    incr index
     lassign $box left bottom right top
     set low 0.0
     set high 1.0
@@ -68,11 +72,12 @@ proc reparent_distance {x0 y0 x1 y1} {
       set high [expr {min($high, $leave)}]
     }
     if {$low >= $high} continue
+    lappend crossed $index
     set around_x [expr {min(min($x0, $x1) - $left, $right - max($x0, $x1))}]
     set around_y [expr {min(min($y0, $y1) - $bottom, $top - max($y0, $y1))}]
     set detour [expr {max($detour, 2 * max(0, $around_x, $around_y))}]
   }
-  return [list [expr {abs($x1 - $x0) + abs($y1 - $y0) + max(0, $detour)}] $detour]
+  return [list [expr {abs($x1 - $x0) + abs($y1 - $y0) + max(0, $detour)}] $detour $crossed]
 }
 
 proc reparent_fanout {net} {
