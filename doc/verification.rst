@@ -547,30 +547,76 @@ The rows after the first three are from earlier rounds. The survivors that stay 
        proof, and ``make test-proof-mutants`` its bad input, which lets ``rx_acr`` change at any edge
        and must end with a counterexample.
    * - ``rx_pixel_align.sv:231``, ``in_valid`` taken as 1 in the countdown to the first pixel
-     - It adds a blank line start only in the first cycle after the stream valid falls, and only if the
-       countdown ends in that cycle. The stream valid falls only when an aligner loses lock, because the
-       deskew unit drops its valid with any lock level (design plan, rx_deskew), or in a receive reset,
-       which clears this unit too. The extra entry needs the output register, the FIFO write and the
-       pointer crossing, so it reaches the link several receive clocks after ``ALIGN_LOST``, which has
-       restarted the Mvid measurement by then. With ``mvid_ready`` low the packer leaves video at the line
-       boundary where it would pop the entry, and pops it without a group. The flush that the
-       loss starts then empties the video FIFO, and the writer takes nothing before the next frame start.
-       An alignment loss timed to end the countdown in that cycle only changes which entries the link
-       pops unseen.
+     - The mutant shows at the unit's own ports, and ``formal/mutant_pixel_align/prove.sh`` proves
+       exactly where. ``word``, ``word_valid`` and ``frame_start`` equal the RTL's at every ``clk_rx``
+       edge. ``line_start`` and ``line_blank`` do too, except 2 edges after a stream word with
+       ``in_valid`` low that follows a valid one, with the unit out of reset in that word's cycle. The
+       RTL gives no line start there, and the mutant can give one with ``line_blank`` set. The extra
+       start also advances the line index until the next frame start. A line start in the stream word
+       right after the frame's first one takes ``line_last`` from that old index, so ``line_last`` can
+       differ there as well, and pdr finds a counterexample when it is compared at every edge. A source
+       that follows the specification never gives VIDEO starts in adjacent stream words, because a
+       VIDEO run ends only at a control character and the next one needs 8 preamble and 2 guard band
+       characters (design plan, rx_period, Classes), and the CEA-861 and VESA DMT formats (design
+       plan, rx_timing, Limits) have at least 640 active pixels. With no two VIDEO starts in adjacent
+       words assumed, ``line_last`` is proved equal at every edge. Both copies get one clock, reset and
+       stream as in the ``rx_timing`` proof below, with the four clock gates as clock enables, function
+       mode (integration notes, Test) and a reset at the start. The proof without the spacing also holds with ``test_mode`` free.
+
+       A second proof takes the receive chain of ``h2dp_top`` from the three aligners through
+       ``rx_deskew`` (``DESKEW_DEPTH`` 2), ``rx_decode`` and ``rx_period``, with any input words and one
+       receive reset at any edge, since all copies of ``u_rx_reset`` assert and release together (design
+       plan, Reset distribution). Out of reset the stream valid falls only 5 ``clk_rx`` edges after a
+       ``lock_lost`` pulse of an aligner, the pulse that ``u_align_lost_event`` carries to the link as
+       ``ALIGN_LOST``. In a receive reset the same reset holds ``rx_pixel_align``, which then gives
+       nothing extra. The extra entry therefore reaches the write port of the video FIFO only 7 receive
+       clocks after a lock loss. ABC's scorr over 4 frames followed by pdr proves the two unit proofs in 8
+       and 7 s and the chain in 32 s, each alone on one core. The bad input, the mutant that also keeps
+       ``pixel_armed`` through invalid words, fails at step 6 in 6 s, and the chain with the fall
+       expected 4 edges after the loss fails at step 56 in 52 s, again each alone. Run together on one
+       core, the proofs take about a minute and the two failing inputs up to 2.5 minutes, and pdr's
+       trace for the chain then ends between steps 56 and 72. ``prove.sh`` runs the three proofs by
+       default, the two inputs that must fail with ``bad``, the two comparisons at every edge, which
+       fail as well, with ``visible``, and the run with ``test_mode`` free with ``scan``.
+
+       The rest of the argument is on the link side and is not proved. The entry needs the FIFO write
+       and the pointer crossing, so it reaches the link several receive clocks after ``ALIGN_LOST``,
+       which has restarted the Mvid measurement by then. With ``mvid_ready`` low the packer leaves video
+       at the line boundary where it would pop the entry, and pops it without a group. The flush that
+       the loss starts then empties the video FIFO, and the writer takes nothing before the next frame
+       start. An alignment loss timed to end the countdown in that cycle only changes which entries the
+       link pops unseen. Two copies of ``h2dp_top`` (about 13,000 flop bits each before synthesis, with
+       the FIFO SRAMs and two asynchronous clocks) are beyond pdr, and no such run was made.
    * - ``link_packer.sv:396``, the hold after a shown line 3 clocks instead of 1
-     - The next line-start pop comes 2 link clocks later when the next entry is already waiting as a shown
-       line ends. BE moves with it only if the next line's threshold is met by then as well. BE comes 6
-       link clocks after the last data clock of a line at the earliest, so that needs a horizontal
-       blanking under about 8 link clocks (36 characters at 75 MHz). ``rx_timing`` is specified for the
-       CEA-861 and VESA DMT progressive formats (design plan, rx_timing, Limits), whose narrowest
-       blanking, the 160 pixels of reduced blanking, is about 36 link clocks at 75 MHz, and even the 80
-       pixels of CVT reduced blanking v2 give about 20 at 4K60. With a threshold just under the blanking
-       (design plan, link_packer, Threshold) the entry can be waiting, but BE then waits for the
-       threshold's words and only the pop moves. That moves ``active_offset``, and with it the groups of
-       the blank lines, by 2 link clocks, less than the receive clock and three link clocks by which any
-       pop already varies with the pointer crossing (see the checking rules). A scratch run of the
-       workload with the threshold held at 69 of the 70 words of 4K60 blanking passed on the mutant as
-       it does on the RTL.
+     - The longer hold after the last data clock of a shown line only delays the next line-start pop,
+       and only when an entry waits in the 2 link clocks in which the RTL could pop and the mutant still
+       holds. ``formal/mutant_link_packer/prove.sh`` proves every output of the mutant equal to the
+       RTL's at every link clock edge when the RTL sees ``ls_valid`` low in these 2 edges. The miter
+       finds them from the RTL's ports (the line field of ``state`` going from TU data to none without
+       ``training``, ``fifo_clear`` or ``underflow``). The packer reads ``ls_valid`` only where it can
+       pop, so the mutant behaves as the RTL does with such an entry seen up to 2 link clocks later,
+       and exactly as the RTL when no entry waits in those edges. Both copies share every input, the
+       reset and ``test_mode`` included, and nothing else is assumed. The clock gates become enables as
+       in the ``rx_timing`` proof below. ABC's scorr over 4 frames followed by pdr proves it in 5 to
+       6 s (40 to 44 s with Yosys), and pdr alone was stopped undecided after 25 minutes. The bad input
+       gives the RTL every entry as the mutant gets it, and pdr finds a counterexample at step 9, where
+       the RTL pops and the mutant does not. With the RTL held off for the first of the 2 edges only
+       (mode ``short``) the counterexample comes at step 10. Without the window even ``sym`` and ``k``
+       alone differ, at step 15 in a scratch run with an earlier form of the miter.
+
+       Whether a pop up to 2 link clocks later shows at the chip's ports is argued. BE moves with the
+       pop only if the next line's threshold is met by then as well. BE comes 6 link clocks after the
+       last data clock of a line at the earliest, so that needs a horizontal blanking under about
+       8 link clocks (36 characters at 75 MHz). ``rx_timing`` is specified for the CEA-861 and VESA DMT
+       progressive formats (design plan, rx_timing, Limits), whose narrowest blanking, the 160 pixels
+       of reduced blanking, is about 36 link clocks at 75 MHz, and even the 80 pixels of CVT reduced
+       blanking v2 give about 20 at 4K60. With a threshold just under the blanking (design plan,
+       link_packer, Threshold) the entry can be waiting, but BE then waits for the threshold's words
+       and only the pop moves. That moves ``active_offset``, and with it the groups of the blank lines,
+       by 2 link clocks, less than the receive clock and three link clocks by which any pop already
+       varies with the pointer crossing (see the checking rules). A scratch run of the workload with
+       the threshold held at 69 of the 70 words of 4K60 blanking passed on the mutant as it does on
+       the RTL.
    * - control, ``rx_timing.sv:131``, ``event_valid`` without reset
      - The drawn mutant ties the flop's reset pin inactive, so it loads ``in_valid_q`` at every
        ``clk_rx`` edge, also in reset, where ``in_valid_q`` is held at 0.
@@ -729,5 +775,8 @@ Not covered
   in one data island and checks that the second pair takes effect, which the mutant does as well. It
   only shows the second ``ACR_CTS`` 2 link clocks sooner than the RTL, and no rule of the interface
   specification tells the two apart. The control survivor in ``rx_timing`` is proved equal in function
-  mode, and the other two main survivors (``rx_pixel_align`` and ``link_packer``) are argued from the
+  mode. The other two main survivors are proved only up to their own unit (see Mutants). The
+  ``rx_pixel_align`` mutant is proved to differ only in one blank line start that follows a lock loss
+  by 7 receive clocks, and the ``link_packer`` mutant to act as the RTL with a line-start entry seen up
+  to 2 link clocks later. That neither difference shows at the chip's ports is argued from the
   specification, not proved.

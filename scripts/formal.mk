@@ -176,9 +176,13 @@ test-proof-link-rate:
 	echo "test-proof-link-rate: proof-link-rate found a counterexample on the broken copy" >> $(LINK_RATE_NEGATIVE)/summary.txt
 	cat $(LINK_RATE_NEGATIVE)/summary.txt
 
-# Two survivors of the mutant draw against the RTL: rx_timing with event_valid
-# unreset (both forms, function mode) and the ACR crossing with its request
-# synchronizer inverted. prove.sh exits 0 on a pass, 1 on a counterexample and
+# Four survivors of the mutant draw against the RTL: rx_timing with event_valid
+# unreset (both forms, function mode), the ACR crossing with its request
+# synchronizer inverted, rx_pixel_align's countdown with in_valid taken as 1
+# (equal but for one blank line start after a fall of the stream valid, which the
+# receive chain gives only after a lock loss), and link_packer's longer line hold
+# (equal to the RTL with a line-start entry seen up to 2 link clocks later).
+# prove.sh exits 0 on a pass, 1 on a counterexample and
 # 2 without a result, and the bad tasks must end with a counterexample.
 MUTANT_PROOF ?= $(FORMAL_DIR)/mutants
 MUTANT_TIMEOUT ?= 2400
@@ -191,7 +195,9 @@ proof-mutants:
 	mkdir -p $(MUTANT_PROOF)
 	$(MUTANT_RUN) formal/mutant_event_valid/prove.sh $(MUTANT_PROOF)/event_valid prove
 	$(MUTANT_RUN) formal/mutant_acr_sync/prove.sh $(MUTANT_PROOF)/acr_sync prove
-	@echo "proof-mutants: both proofs PASS"
+	$(MUTANT_RUN) formal/mutant_pixel_align/prove.sh $(MUTANT_PROOF)/pixel_align prove
+	$(MUTANT_RUN) formal/mutant_link_packer/prove.sh $(MUTANT_PROOF)/link_packer prove
+	@echo "proof-mutants: every proof PASS"
 
 test-proof-mutants:
 	mkdir -p $(MUTANT_PROOF)
@@ -199,4 +205,9 @@ test-proof-mutants:
 	grep -x "bad FAIL" $(MUTANT_PROOF)/event_valid_bad/summary.txt
 	$(MUTANT_RUN) formal/mutant_acr_sync/prove.sh $(MUTANT_PROOF)/acr_sync_bad bad; test $$? -eq 1
 	grep -x "bad FAIL" $(MUTANT_PROOF)/acr_sync_bad/summary.txt
-	@echo "test-proof-mutants: both proofs found a counterexample on their bad input"
+	$(MUTANT_RUN) formal/mutant_pixel_align/prove.sh $(MUTANT_PROOF)/pixel_align_bad bad; test $$? -eq 1
+	grep -x "bad FAIL" $(MUTANT_PROOF)/pixel_align_bad/summary.txt
+	grep -x "loss_early FAIL" $(MUTANT_PROOF)/pixel_align_bad/summary.txt
+	$(MUTANT_RUN) formal/mutant_link_packer/prove.sh $(MUTANT_PROOF)/link_packer_bad bad; test $$? -eq 1
+	grep -x "bad FAIL" $(MUTANT_PROOF)/link_packer_bad/summary.txt
+	@echo "test-proof-mutants: every proof found a counterexample on its bad input"

@@ -1,0 +1,110 @@
+// Receive chain of h2dp_top from the aligners to the stream valid, function mode
+module stream_loss #(
+  parameter int LOSS_EDGES = 5
+) (
+  input logic        clk,
+  input logic        rst_n,
+  input logic [79:0] rx_ch0,
+  input logic [79:0] rx_ch1,
+  input logic [79:0] rx_ch2
+);
+
+  // Aligners
+  logic [79:0] align_chars [3];
+  logic [2:0]  align_locked;
+  logic [2:0]  align_lost;
+
+  rx_align u_align0 (
+    .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .rx_data(rx_ch0),
+    .chars(align_chars[0]), .locked(align_locked[0]), .lock_lost(align_lost[0])
+  );
+
+  rx_align u_align1 (
+    .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .rx_data(rx_ch1),
+    .chars(align_chars[1]), .locked(align_locked[1]), .lock_lost(align_lost[1])
+  );
+
+  rx_align u_align2 (
+    .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .rx_data(rx_ch2),
+    .chars(align_chars[2]), .locked(align_locked[2]), .lock_lost(align_lost[2])
+  );
+
+  // Deskew at the DESKEW_DEPTH of h2dp_top
+  logic [79:0] deskew_ch0;
+  logic        deskew_valid;
+
+  rx_deskew #(
+    .DEPTH (2)
+  ) u_deskew (
+    .clk(clk), .rst_n(rst_n), .test_mode(1'b0),
+    .chars0(align_chars[0]), .chars1(align_chars[1]), .chars2(align_chars[2]),
+    .locked(align_locked), .out0(deskew_ch0), .out1(), .out2(),
+    .valid(deskew_valid), .fail()
+  );
+
+  // Decode and period classification of channel 0 carry the valid
+  logic        dec_valid;
+  logic [63:0] dec_data   [3];
+  logic [31:0] dec_terc4  [3];
+  logic [15:0] dec_ctl    [3];
+  logic [7:0]  dec_is_ctl [3];
+  logic [7:0]  dec_is_vgb [3];
+  logic [7:0]  dec_is_igb [3];
+
+  rx_decode #(
+    .CHANNEL (0)
+  ) u_decode0 (
+    .clk(clk), .rst_n(rst_n), .in_valid(deskew_valid), .chars(deskew_ch0),
+    .valid(dec_valid), .data(dec_data[0]), .terc4(dec_terc4[0]), .ctl(dec_ctl[0]),
+    .is_ctl(dec_is_ctl[0]), .is_vgb(dec_is_vgb[0]), .is_igb(dec_is_igb[0])
+  );
+
+  for (genvar c = 1; c < 3; c++) begin : g_other_channels
+    assign dec_data[c]   = '0;
+    assign dec_terc4[c]  = '0;
+    assign dec_ctl[c]    = '0;
+    assign dec_is_ctl[c] = '0;
+    assign dec_is_vgb[c] = '0;
+    assign dec_is_igb[c] = '0;
+  end
+
+  logic stream_valid;
+
+  rx_period u_period (
+    .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .scramble_en(1'b0), .in_valid(dec_valid),
+    .in_data(dec_data), .in_terc4(dec_terc4), .in_ctl(dec_ctl), .in_is_ctl(dec_is_ctl),
+    .in_is_vgb(dec_is_vgb), .in_is_igb(dec_is_igb),
+    .valid(), .char_class(), .sscp(), .data(), .terc4(),
+    .valid_d(stream_valid), .char_class_d(), .hsync_d(), .vsync_d()
+  );
+
+  // In reset at the start
+  reg first_step = 1'b1;
+
+  always @(posedge clk) begin
+    first_step <= 1'b0;
+  end
+
+  always @* begin
+    if (first_step) begin
+      assume (!rst_n);
+    end
+  end
+
+  // Lock losses of the last 8 edges
+  reg [7:0] lost_history = 8'd0;
+  reg       valid_last = 1'b0;
+
+  always @(posedge clk) begin
+    lost_history <= {lost_history[6:0], |align_lost};
+    valid_last   <= stream_valid;
+  end
+
+  // Out of reset the stream valid falls only LOSS_EDGES edges after a lock loss
+  always @* begin
+    if (rst_n && valid_last && !stream_valid) begin
+      assert (lost_history[LOSS_EDGES - 1]);
+    end
+  end
+
+endmodule
