@@ -8,6 +8,7 @@ read_sdc $::env(H2DP_SDC)
 
 source $::env(PROJECT_DIR)/flow/clock_reparent.tcl
 source $::env(PROJECT_DIR)/flow/clock_fanout.tcl
+source $::env(PROJECT_DIR)/flow/clock_sram_sinks.tcl
 source $::env(PROJECT_DIR)/flow/clock_detour.tcl
 
 # Stage margin at the clock tree
