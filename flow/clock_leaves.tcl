@@ -24,7 +24,10 @@ foreach pin [get_pins -hierarchical */CLK] {
 # 214 ps at sign-off, and run 17's u_steer/queue[638], 930 um away, 140 ps
 # here and 220 ps. clk_link pins join only beyond 600 um, because at 400 um
 # the buffers' delay took the tree past its skew limit (run 15's placement:
-# 0.608 ns against 0.540 ns without them).
+# 0.608 ns against 0.540 ns without them). The distance carries the detour
+# round any SRAM that the straight line crosses (clock_reparent.tcl): run 18's
+# u_steer/queue[655], 218 um from its driver across the video1 SRAM, saw
+# 284 ps at sign-off.
 set leaf_far 400.0
 set leaf_far_link 600.0
 set leaf_far_pins 0
@@ -39,7 +42,7 @@ foreach pin [get_pins -hierarchical */CLK] {
   if {[llength $driver] != 1} continue
   lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] dx dy
   lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-  if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) <= $reach} continue
+  if {[lindex [reparent_distance $dx $dy $x $y] 0] / double($dbu) <= $reach} continue
   dict lappend leaf_groups $name $pin
   incr leaf_far_pins
 }
