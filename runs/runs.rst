@@ -186,3 +186,13 @@ One row per flow run that decided something. Figures are from the slow corner (1
      - 0 router violations; sign-off routing, drc (main rules), lvs and antenna pass
      - 1,504,462 (final)
      - ``run17.rst``
+   * - 18
+     - ``d0f69a2`` (``make signoff`` of a clean clone of ``1b8ace4``)
+     - sign-off, both modes: SIGNOFF FAIL, 24 checks pass, slack (hold), clocks, electrical and rtl fail, rebuilt open; the clock check fails after the tree (0.639 ns) and on the routed block (2.818 / 0.906 ns)
+     - -0.649 (placement), +0.256 (tree), -0.608 (global route), -0.467 (routed, both clocks), +0.299 (sign-off)
+     - 0 at sign-off
+     - -0.053 fast at sign-off, after the ECO's two passes
+     - 0
+     - 0 router violations; sign-off routing, drc (main rules), lvs and antenna pass
+     - 1,520,375 (final)
+     - ``run18.rst``

@@ -2,50 +2,50 @@
 
 muntin-h2dp is the HDMI 2.0 to DisplayPort 1.2 datapath of a single-chip adapter. It aligns, deskews, decodes and descrambles the three TMDS channels of an HDMI receive PHY (eight characters per channel per 75 MHz receive clock), carries pixels, audio samples and InfoFrames through eight two-port SRAMs into the 135 MHz link clock, and drives four DisplayPort SST lanes (sixteen 8b/10b symbols per clock) with MSA, SDPs and transfer units sized from the measured Mvid. It is hardened on IHP SG13G2 with OpenROAD-flow-scripts.
 
-**Status: not signed off.** Run 17 is the latest run of one commit from synthesis to sign-off with nothing carried over: `make signoff SIGNOFF_ARGS=--record` in a clean clone of `3cb950f` (RTL of `d0f69a2`, as runs 14 to 16), on twelve pinned threads, 4 h 15 min in all. It gives SIGNOFF FAIL with 27 checks passing and one failing: clocks, with 3 register clock pins of one `u_steer` gated leaf net at 220.36 ps against 150 ps at the typical corner. Setup (+0.212 ns), hold (+0.045 ns), electrical, drc, lvs, power and drop pass, and the ECO stage kept its first pass and needed no second. Of the project's own checks, the clock check on the routed block fails on clk_link skew (0.673 ns against 0.6 ns at the slow corner) and the floorplan check fails as listed (37 cells in the channels). Runs 16 and 17 have the same RTL and flow but differ from placement on, because the flow's channel-cell order did not repeat from run to run. The fix for that (`72e9948`) and leaf buffers for far clk_link clock pins (`50d9abb`) came after the run, and no full run has used them yet. Run 17 was meant as the release run, so its hand-off views are committed under `views/`; release 1.0 has not been made, since the run is not signed off and its two clock misses are new. `runs/signoff.csv` and the table below are run 17's.
+**Status: not signed off.** Run 18 is the latest run of one commit from synthesis to sign-off with nothing carried over: `make signoff SIGNOFF_ARGS=--record` in a clean clone of `1b8ace4` (RTL of `d0f69a2`, as runs 14 to 17), on twelve pinned threads, 4 h 55 min in all. It gives SIGNOFF FAIL with 24 checks passing and four failing: slack (hold -0.053 ns at two configuration inputs at the fast corner; setup passes at +0.299 ns), clocks (4 register clock pins at up to 284.29 ps against 150 ps), electrical (one slew and one capacitance pin left after the ECO's two passes) and rtl (344 registers not proved against the RTL, where run 17's netlist of the same RTL passed). The views check is open as listed, because the committed views are run 17's. Of the project's own checks, the clock check fails after the tree (clk_link skew 0.639 ns) and on the routed block (2.818 ns of insertion, 0.906 ns of skew), and the floorplan check fails as listed (22 cells in the channels). Run 17 (`3cb950f`) had failed only sign-off's clocks check and the routed skew. Both runs' clock misses come from the tree's balancing chains and leaf nets that cross SRAMs, whose routed wires go round the SRAMs' ends. Three flow changes made after run 18 started address them and have passed the tree stage on run 18's placement, but no full run has used them: SRAM clock pins on local chains (`c646221`, clk_link 2.554 ns and 0.521 ns after the tree, and a clean global-route stage), and far-pin leaf buffers that count the detour round an SRAM (`dadd3ee`). Release 1.0 has not been made. `runs/signoff.csv` and the table below are run 18's.
 
-![Routed layout of run 17 with the eight SRAMs](runs/run17/layout.png)
+![Routed layout of run 18 with the eight SRAMs](runs/run18/layout.png)
 
-*Run 17, the routed 2,814.72 x 1,418.76 um die (`u_video_fifo`, `u_steer`, `u_packer` and `u_pixel_align` highlighted). The SRAM block sits in the middle with its two channels (pictures of each in `runs/run17/`), and the TopMetal1 straps come in VDD and VSS pairs.*
+*Run 18, the routed 2,814.72 x 1,418.76 um die (`u_video_fifo`, `u_steer`, `u_packer` and `u_pixel_align` highlighted). The SRAM block sits in the middle with its two channels (pictures of each in `runs/run18/`), and the TopMetal1 straps come in VDD and VSS pairs.*
 
 ## Targets and measured results
 
-Figures come from run 17 (record `runs/run17.rst`), the `make signoff` of a clean clone of `3cb950f`, unless a row names another run. Sign-off figures come from the `signoff run` inside it, which also wrote `runs/signoff.csv`. The flow bring-up rows come from `make layer-rc`, `make slack-correlation` and `make margin-table` run on run 17's databases afterwards.
+Figures come from run 18 (record `runs/run18.rst`), the `make signoff` of a clean clone of `1b8ace4`, unless a row names another run. Sign-off figures come from the `signoff run` inside it, which also wrote `runs/signoff.csv`. The flow bring-up rows come from `make layer-rc`, `make slack-correlation` and `make margin-table` run on run 18's databases during its sign-off.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Link clock setup, slow corner | 7.407 ns, 0.22 ns uncertainty, 5% OCV | sign-off: met, worst clk_link path +0.212 ns (`u_steer/head_half[2]` to `u_packer/sym[0]`; run 16: +0.107 ns) | run 17 | met |
-| Receive clock setup, slow corner | 13.333 ns, 0.40 ns uncertainty | sign-off: met, worst clk_rx path +1.177 ns at `u_packet/packets_dropped[14]` | run 17 | met |
-| Hold, every corner | 50 ps uncertainty | met, +0.045 ns at the fast corner in both modes (`u_scramble/lfsr[19]` to `u_sdp/audio_entry[213]`), after the ECO's 3 hold buffers | run 17 | met |
-| Recovery and removal | as setup and hold | met in both modes; functional removal +0.067 ns and shift-mode removal at `u_link_reset/stage1` +0.193 ns at the fast corner | run 17 | met |
-| Electrical limits | Liberty slew, 300 fF, a buffer at every port | met: every port buffered, no slew or capacitance pin (the ECO split the one driver over 300 fF, `u_pixel_align/word[103]` at 310 fF) | run 17 | met |
-| Clock slew | 150 ps | 3 pins over at the typical corner in both modes, 220.36 ps at `u_steer/queue[638]/CLK`: a leaf net of a `u_steer` gate copy whose buffer stands 690 to 930 um from these registers (run 16: met) | run 17 | open |
-| Port skew | 3% of the period with SRAMs | passes in both modes | run 17 | met |
-| clk_link insertion delay | at most 2.7 ns, every corner | routed block 2.417 ns slow at sign-off's capacitance scale, 1.164 ns fast; after the tree 2.378 and 1.098 ns | run 17 | met |
-| clk_link skew | at most 0.6 ns, every corner | routed block 0.673 ns slow, 0.350 ns fast; after the tree 0.503 and 0.265 ns, on the global-route database with Steiner wires 0.406 and 0.211 ns (run 16's routed block: 0.458 ns slow) | run 17 | open |
-| Global-route overflow | none | 0 (Metal2 49.9%, Metal3 48.2%) | run 17 | met |
-| Routing | no violation | no violation | run 17 | met |
-| Antennas | no violation | no violation | run 17 | met |
-| Crossings | every crossing listed with its scheme | pass | run 17 | met |
-| Power grid | every supply pin connected | pass | run 17 | met |
-| Utilization | 52% | 52.7% by the floorplan check's count on the final block; 58.4% with the tree, repair and hold cells | run 17 | within 1.5 points |
-| Size | planned 64,000 cells (corrected after the first synthesis), at most 1.5 times that | 64,631 cells with tie cells and port buffers; sign-off's size check passes | run 17 | met |
-| Die area | at most 4,016,000 um2 | 2,814.72 x 1,418.76 um, 3,993,412 um2 | run 17 | met |
-| Power | workload at the signed-off periods | 71.82 mW at the typical corner on the workload at 7.407 and 13.333 ns | run 17 | met |
-| Static IR drop | 3% per rail | 0.16% (1.84 mV VDD, 1.97 mV VSS) at the feed points of `signoff/power_sources.toml` | run 17 | met |
-| DRC and LVS | no marker, every pin on its net | drc (main rules): no marker. lvs: every pin on its net. Density and the extra rules not run | run 17 | met on the main rules |
-| RTL against the final netlist | proved | sign-off's rtl check passes, 6 of 6 items | run 17 | met |
-| Scan shift on the final netlist | every chain shifts | PASS in the run, 8 chains, 12,611 flops | run 17 | met |
-| X after reset | no control output unknown | PASS, 5 control outputs known | run 17 | met |
-| ECO stage (project check) | the ECO starts from a fully extracted block and keeps a better result | met: every net extracted, the first pass kept (1 driver split, 3 hold buffers, setup +0.215 to +0.212 ns, hold +0.041 to +0.045 ns), no second pass needed | run 17 | met |
-| Floorplan (project check) | only the plan's content in the SRAM channels | 37 other cells in the channels (run 16: 12) | run 17 | open |
+| Link clock setup, slow corner | 7.407 ns, 0.22 ns uncertainty, 5% OCV | sign-off: met, worst clk_link path +0.388 ns (`u_rate/window_count[1]` to `window_count[12]`; run 17: +0.212 ns) | run 18 | met |
+| Receive clock setup, slow corner | 13.333 ns, 0.40 ns uncertainty | sign-off: met, worst clk_rx path +0.299 ns (`u_sdp_fifo/wr_ptr[0]` to `u_packet/packets_dropped[2]`; run 17: +1.177 ns) | run 18 | met |
+| Hold, every corner | 50 ps uncertainty | -0.053 ns at the fast corner in both modes, `cfg_req_data[12]` to `u_cfg_port/pin_data[12]`, 2 endpoints; the ECO read +0.051 ns against the tree stage's SDC (run 17: +0.045 ns) | run 18 | open |
+| Recovery and removal | as setup and hold | met in both modes; recovery +1.895 ns and removal +1.202 ns at the slow corner | run 18 | met |
+| Electrical limits | Liberty slew, 300 fF, a buffer at every port | one slew pin (video3's `B_ADDR[7]`, 0.606 ns against 0.595 ns) and one capacitance pin (300.9 fF) at the slow corner, left after the ECO's two passes (run 17: met) | run 18 | open |
+| Clock slew | 150 ps | 4 pins over at the typical corner in both modes, 284.29 ps at `u_steer/queue[655]/CLK`, on a leaf net whose driver stands across the video1 SRAM from them (run 17: 3 pins, 220.36 ps) | run 18 | open |
+| Port skew | 3% of the period with SRAMs | passes in both modes | run 18 | met |
+| clk_link insertion delay | at most 2.7 ns, every corner | routed block 2.818 ns slow at sign-off's capacitance scale, 1.454 ns fast; after the tree 2.672 and 1.200 ns (run 17's routed block: 2.417 ns) | run 18 | open |
+| clk_link skew | at most 0.6 ns, every corner | routed block 0.906 ns slow, 0.549 ns fast; after the tree 0.639 and 0.299 ns, on the global-route database with Steiner wires 0.616 and 0.251 ns (run 17's routed block: 0.673 ns). The tree stage of `c646221` on run 18's placement: 0.521 ns slow | run 18 | open |
+| Global-route overflow | none | 0 (Metal2 50.4%, Metal3 48.9%) | run 18 | met |
+| Routing | no violation | no violation | run 18 | met |
+| Antennas | no violation | no violation | run 18 | met |
+| Crossings | every crossing listed with its scheme | pass | run 18 | met |
+| Power grid | every supply pin connected | pass | run 18 | met |
+| Utilization | 52% | 52.7% by the floorplan check's count on the final block; 58.8% with the tree, repair and hold cells | run 18 | within 1.5 points |
+| Size | planned 64,000 cells (corrected after the first synthesis), at most 1.5 times that | 64,631 cells with tie cells and port buffers; sign-off's size check passes | run 18 | met |
+| Die area | at most 4,016,000 um2 | 2,814.72 x 1,418.76 um, 3,993,412 um2 | run 18 | met |
+| Power | workload at the signed-off periods | 73.10 mW at the typical corner on the workload at 7.407 and 13.333 ns | run 18 | met |
+| Static IR drop | 3% per rail | 0.17% (1.55 mV VDD, 1.99 mV VSS) at the feed points of `signoff/power_sources.toml` | run 18 | met |
+| DRC and LVS | no marker, every pin on its net | drc (main rules): no marker. lvs: every pin on its net. Density and the extra rules not run | run 18 | met on the main rules |
+| RTL against the final netlist | proved | sign-off's rtl check fails: 344 registers and 10 SRAM inputs not proved (102 differ, 242 without a partner, 16 undecided); run 17's netlist of the same RTL passed, and the cause was not looked into | run 18 | open |
+| Scan shift on the final netlist | every chain shifts | PASS in the run, 8 chains, 12,611 flops | run 18 | met |
+| X after reset | no control output unknown | PASS, 5 control outputs known | run 18 | met |
+| ECO stage (project check) | the ECO starts from a fully extracted block and keeps a better result | met: every net extracted, both passes kept (setup -0.467 to -0.332 to +0.299 ns, hold -0.151 to -0.010 to +0.051 ns on the ECO's reading) | run 18 | met |
+| Floorplan (project check) | only the plan's content in the SRAM channels | 22 other cells in the channels (run 17: 37) | run 18 | open |
 | Pixels recovered per receive clock, 4K60 | at least 8.0 | 8.000 | run 17 bench | met on the RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20; gate simulation passes (18 of 18). `make proof-mutants` proves two of the four survivors equal, one of them only for ACR changes at least 6 receive clocks apart, and the other two equal at their unit's ports up to one blank line start 7 receive clocks after a lock loss (`rx_pixel_align`) and a line-start pop up to 2 link clocks later (`link_packer`); that these do not show at the chip's ports is argued (verification plan, Mutants) | run 17 | met |
-| Coverage | 90% of lines and branches | passes (3 of 3 items); 98.86% of lines and 97.65% of branches in run 15 on the same RTL | run 17 | met |
-| Layer RC (flow bring-up) | wire capacitance within 10% of OpenRCX on every routed layer | Metal2 to Metal5 within -0.4% to +5.4% (slow estimate against OpenRCX times 1.12), resistance within 0.4%; the fitted values come from run 4's block | run 17 | met |
-| Slack correlation (flow bring-up) | 100 worst clk_link endpoints at global route within 0.37 ns of sign-off's slow SPEF | 52 of 100 beyond, mean +0.385 ns (run 16: 44, +0.337 ns). The Steiner estimate on run 15's database: 1 of 100 beyond, mean +0.012 ns; the flow's repair at global route does not use it yet | run 17 | open, listed |
-| Margin table (flow bring-up) | no endpoint that met setup at a stage with its margin fails at sign-off | 0 at every stage, setup and hold; WNS shifts to sign-off -0.361 ns from placement, -0.263 ns from the tree, -0.023 ns from global route and -0.003 ns from the routed block, each within its stage's margin (0.5, 0.3, 0.2, 0.1 ns; run 16 measured -0.804 ns from placement) | run 17 | met |
-| Sign-off (`signoff run signoff/h2dp.toml`) | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass; clocks fails on 3 clock pins over 150 ps at the typical corner | run 17 | open |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20 (run 18); gate simulation passes (18 of 18). `make proof-mutants` proves two of the four survivors equal, one of them only for ACR changes at least 6 receive clocks apart, and the other two equal at their unit's ports up to one blank line start 7 receive clocks after a lock loss (`rx_pixel_align`) and a line-start pop up to 2 link clocks later (`link_packer`); that these do not show at the chip's ports is argued (verification plan, Mutants) | run 18 | met |
+| Coverage | 90% of lines and branches | passes (3 of 3 items); 98.86% of lines and 97.65% of branches in run 15 on the same RTL | run 18 | met |
+| Layer RC (flow bring-up) | wire capacitance within 10% of OpenRCX on every routed layer | Metal2 to Metal5 within -0.3% to +4.9% (slow estimate against OpenRCX times 1.12), resistance within 0.4%; the fitted values come from run 4's block | run 18 | met |
+| Slack correlation (flow bring-up) | 100 worst clk_link endpoints at global route within 0.37 ns of sign-off's slow SPEF | 54 of 100 beyond, mean +0.322 ns (run 17: 52, +0.385 ns). The Steiner estimate on run 15's database: 1 of 100 beyond, mean +0.012 ns; the flow's repair at global route does not use it yet | run 18 | open, listed |
+| Margin table (flow bring-up) | no endpoint that met setup at a stage with its margin fails at sign-off | 0 setup endpoints lost; sign-off's clk_link setup (+0.388 ns) is better than every stage's (+0.260, +0.256, +0.179, -0.011 ns from placement to the routed block). Hold: 2 endpoints lost from placement, the tree and global route, the configuration inputs that fail hold at sign-off (run 17: 0 lost, every shift within its margin) | run 18 | setup met, hold open |
+| Sign-off (`signoff run signoff/h2dp.toml`) | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass; slack, clocks, electrical and rtl fail, rebuilt open as listed (run 17: clocks only) | run 18 | open |
 
 ## RTL freeze
 
@@ -82,12 +82,14 @@ It runs `signoff run signoff/h2dp.toml --only lock,design,bench,mutants,coverage
 
 ## Open items
 
-- Sign-off's clocks check fails on run 17 (listed as `h2dp:clocks`): 3 `u_steer` register clock pins at 213.65 to 220.36 ps against 150 ps at the typical corner. They are loads of one leaf net of a gate copy, `clknet_2_2__leaf_u_steer_g_group_2_group_clk_copy_1`, whose `buf_16` driver stands 690 to 930 um away. The tree stage's leaf buffers for far pins served `clk_rx` only, since on run 15's placement the same buffers at 400 um on clk_link pins took the tree over its skew limit. They now serve clk_link pins beyond 600 um as well: a trial of the tree stage on run 17's placement gave these three pins two buffers and left the tree's insertion and skew as they were (`runs/run17.rst`), but no routed run has used the change yet.
-- The clock check on run 17's routed block fails: clk_link skew 0.673 ns at the slow corner against 0.6 ns (listed as `clock_tree`). It was 0.503 ns after the tree and 0.406 ns on the global-route database with Steiner wire estimates, and 0.675 ns on the routed block before the ECO. The earliest sinks are east-region registers hung directly on level-6 tree buffers (1.744 ns), the latest the video0 SRAM's `B_CLK` behind the tree's balancing delay buffers (2.417 ns), which moved by +0.325 ns from the Steiner estimate because the tree put that delay chain across the SRAM, three buffers above it and three below, and the net between them carries 0.182 pF routed against 0.050 pF estimated, which fits a route round the SRAM's end; without that branch the skew would be about 0.62 ns. Run 16 read 0.458 ns with the same flow. No fix has been tried yet.
-- A run of the flow does not repeat exactly. `flow/channels.tcl` drops duplicate channel cells by sorting their handles, whose order follows the session's heap addresses, so cells with the same target can land in other rows from one run to the next. Runs 16 and 17, on the same RTL and flow, differ from placement on (+0.911 against +0.416 ns at placement, 12 against 37 cells in the channels, 0.458 against 0.673 ns of routed skew). The fix, which orders the cells by name, changes the flow's result and was committed after run 17 (`runs/run17.rst`); no run has used it yet.
-- The floorplan check finds 37 cells in run 17's channels that the plan does not put there (run 16: 12): the audio FIFO's capture gates and `u_packet`'s word gates, whose trees also reach registers outside the channel, long-wire repeaters of nets that cross the SRAM block through the channel, and a repair buffer. Soft blockages do not keep them out, and an exclusive region over each channel (run 15's trial) failed detailed placement's site check for 94 of the channel's own cells (listed as `floorplan`).
-- Slack correlation at global route: 52 of the 100 worst clk_link endpoints read more than 0.37 ns better at sign-off in run 17 (run 16: 44; listed as `slack_correlation`). The global-route estimate routes each net between the centres of its global-route cells, so short nets read long (run 14: 7.70 m of global routes against 6.05 m routed). The Steiner estimate on run 15's database reads 1 of 100 beyond, but the ORFS stage script repairs on the global-route estimate.
-- The ECO reroutes every clock net with the trunk rule or a port in each pass (95 in run 17's pass), whether it changed them or not, so that extraction can order them; why the incremental router rewrites them was not found.
-- Release 1.0 is not made. Run 17 was started as the release run and is not signed off (sign-off's clocks check, and the project's clock check on the routed block), and both clock misses are new in it, so no three attempts at their cause stand behind them. Its views are committed, and `signoff run --only rebuilt` on run 17's build passes (6 of 6 views). `signoff run --release` was not run.
-- Of the four mutant survivors, `rx_timing`'s `event_valid` without reset is proved equal in function mode, and the ACR crossing's inverted request synchronizer only for ACR changes at least 6 receive clocks apart. The islands run now sends two ACR packets of different N and CTS in one data island and checks that the second pair takes effect; the mutant passes it, because it only shows the second `ACR_CTS` 2 link clocks sooner, which no rule of the interface specification forbids. The `rx_pixel_align` and `link_packer` survivors are argued from the specification, not proved.
-- The bench runs take 49 to 76 s together depending on the machine's load, above the 40 s aim; a profile puts about 90% of the time in the design's gated-clock evaluation (verification plan, Run time). CI took 37 minutes on the last landing that ran it whole, against the 20-minute aim; its function checks now run beside the flow, which took 36.5 minutes on three cores here and has not yet run in CI.
+- Clock tree across the SRAMs (listed as `clock_tree_cts`, `clock_tree` and `h2dp:clocks`). The tree builder balances each SRAM clock pin with a chain of delay buffers laid on the straight line from its branch, and some leaf nets run from one side of an SRAM to the other. The estimates draw those wires through the SRAM, and the routed wires go round its end. In run 17 that moved video0's `B_CLK` by +0.325 ns (routed skew 0.673 ns). In run 18 the chain to video4's `B_CLK` crossed two SRAMs and was the latest sink after the tree (skew 0.639 ns), the routed block read 2.818 ns of insertion and 0.906 ns of skew, and four `u_steer` clock pins 218 to 361 um from their driver across the video1 SRAM saw up to 284.29 ps. Attempts: clock buffers parked beside an SRAM are mirrored to the side of their connections (`1b8ace4`, in run 18, neutral after the tree); SRAM clock pins move to a nearby leaf with a local chain up to the registers' mean arrival (`c646221`, on run 18's placement 2.554 / 0.521 ns after the tree, passing at both corners, and a global-route stage at +0.201 ns setup and +0.039 ns hold); and the far-pin leaf buffers count the detour round an SRAM (`dadd3ee`, 22 pins and 30 buffers on the same placement). The last two came after run 18 started, and no routed run has used them.
+- Hold at two configuration inputs in run 18 (listed as `h2dp:slack`): -0.053 ns at the fast corner, `cfg_req_data[12]` to `u_cfg_port/pin_data[12]`. The input budget follows the mean clock arrival (0.952 ns), and the register is clocked at 1.183 ns. The ECO read +0.051 ns from the SDC written at the tree stage, so its port budgets did not follow the routed tree; whether that is the whole difference was not checked.
+- Electrical in run 18 (listed as `h2dp:electrical`): one slew pin (video3's `B_ADDR[7]`, 0.606 ns against 0.595 ns) and one capacitance pin (300.9 fF) were left after the ECO's two passes.
+- The rtl check fails on run 18's final netlist (listed as `h2dp:rtl`): 344 registers and 10 SRAM inputs are not proved (102 differ, 242 have no partner, 16 undecided). It passed on run 17's netlist of the same RTL. The cause was not looked into.
+- The floorplan check finds 22 cells in run 18's channels that the plan does not put there (run 17: 37): `u_steer` group gates, an audio FIFO capture gate, long-wire repeaters and repair buffers. Soft blockages do not keep them out, and an exclusive region over each channel (run 15's trial) failed detailed placement's site check for 94 of the channel's own cells (listed as `floorplan`).
+- Slack correlation at global route: 54 of the 100 worst clk_link endpoints read more than 0.37 ns better at sign-off in run 18 (run 17: 52; listed as `slack_correlation`). The global-route estimate routes each net between the centres of its global-route cells, so short nets read long (run 14: 7.70 m of global routes against 6.05 m routed). The Steiner estimate on run 15's database reads 1 of 100 beyond, but the ORFS stage script repairs on the global-route estimate.
+- The ECO reroutes every clock net with the trunk rule or a port in each pass (126 and 112 in run 18's two passes), whether it changed them or not, so that extraction can order them; why the incremental router rewrites them was not found.
+- Release 1.0 is not made. No run has signed off, and the committed views under `views/` are still run 17's (listed as `h2dp:rebuilt` for run 18). `signoff run --release` was not run.
+- Of the four mutant survivors, `rx_timing`'s `event_valid` without reset is proved equal in function mode, and the ACR crossing's inverted request synchronizer only for ACR changes at least 6 receive clocks apart; the mutant shows a second `ACR_CTS` 2 link clocks sooner, which no rule of the interface specification forbids. The `rx_pixel_align` survivor is proved to differ at its unit's ports only in one blank line start 7 receive clocks after a lock loss, and the `link_packer` survivor to act as the RTL with a line-start entry seen up to 2 link clocks later; that neither shows at the chip's ports is argued, not proved (verification plan, Mutants).
+- The bench runs take 49 to 76 s together depending on the machine's load (58 s in run 18's sign-off), above the 40 s aim; a profile puts about 90% of the time in the design's gated-clock evaluation (verification plan, Run time). CI took 1,223 s on the landing of `b08f865`, the first with the function checks beside the flow, against the 20-minute aim.
+- `make test-eco-checks` was last run whole beside run 15 (4 h 18 min on two threads), before the ECO's acceptance rule of `77ac72e`, and not since.
