@@ -353,8 +353,9 @@ Bits   Field                Access Reset Meaning
                                          be present before the line is
                                          started on the link. The
                                          horizontal blanking must also last
-                                         at least 14 link clocks (63
-                                         characters at 75 MHz).
+                                         at least 16 link clocks plus 7
+                                         characters (79 characters at 75
+                                         MHz).
 ====== ==================== ====== ===== =====================================
 
 The descrambling that ``HDMI_DESCRAMBLE`` turns on is a simplified form of the

@@ -144,13 +144,15 @@ falls behind and the FIFO overflows. The FIFO level dips by a few words during
 the data part of each TU, so values below 4 leave little margin against an
 underflow.
 
-The horizontal blanking must also last at least 14 link clocks (63 characters
-at 75 MHz). That is what each line costs the link besides its data: the
-blanking-start group, the pop of the entry, the load hold with the two
-settling clocks of ``link_steer``, the four reads that fill its queue and their
-latency, and BE. From the last data clock of a line to the first of the next,
-the plan stage spends exactly these 14 clocks when the next line's first words
-are already in the FIFO.
+The horizontal blanking must also last at least 16 link clocks plus 7
+characters (79 characters at 75 MHz). That is what each line costs the link
+besides its data: 14 fixed clocks (the blanking-start group, the pop of the
+entry, the load hold with the two settling clocks of ``link_steer``, the four
+reads that fill its queue and their latency, and BE), the zero padding of its
+last word to 8 pixels (up to 7 pixels at the source's rate), and the rounding
+of its last TU (up to about one link clock). From the last data clock of a line
+to the first of the next, the plan stage spends exactly these 14 clocks when
+the next line's first words are already in the FIFO.
 
 Ports
 -----
