@@ -10,8 +10,9 @@
     "rtl/rx_align.sv",
     "rtl/rx_deskew.sv",
     "rtl/rx_decode.sv",
-    "rtl/rx_period.sv",
+    "rtl/rx_descramble_sync.sv",
     "rtl/rx_descramble.sv",
+    "rtl/rx_period.sv",
     "rtl/rx_timing.sv",
     "rtl/rx_pixel_align.sv",
     "rtl/rx_island.sv",

@@ -358,13 +358,18 @@ Bits   Field                Access Reset Meaning
                                          MHz).
 ====== ==================== ====== ===== =====================================
 
-The descrambling that ``HDMI_DESCRAMBLE`` turns on is a simplified form of the
-scrambling in the HDMI Specification 2.0b, section 6.1.2. The seed is loaded
-at the first character after a run of at least 8 control characters (the first
-guard band character of a video or island period), and guard bands and control
-characters are not scrambled. A source that scrambles as that
-section says, with scrambled guard bands and control periods and the seed
-loaded in the scrambler synchronization control period, is not decoded.
+The descrambling that ``HDMI_DESCRAMBLE`` turns on follows the HDMI
+Specification 2.0b, section 6.1.2. Every character of every channel is
+scrambled, video, island, guard band and control characters alike, except the 8
+characters of the unscrambled control period (UCP) that the source sends once per
+field. The receiver takes as the UCP 8 characters in a row with control tokens on
+all channels, one token throughout on channel 0 and CTL 00 on channels 1 and 2,
+and loads the seeds for the character after them. The full text of the section
+is not available to the project, so where public summaries of it are silent
+(how each kind of character is scrambled, where the UCP lies and how it is
+found) the rule is the project's reading, given in the design plan
+(rx_descramble, Scrambling). After a receive reset or a loss of alignment or
+deskew, the stream is decoded again from the next UCP, up to one field later.
 
 ``HDMI_DESCRAMBLE`` is taken into the receive domain through a two-flop
 synchronizer, so it takes effect 2 to 3 receive clocks after the write. The
@@ -434,12 +439,14 @@ an overflow, an alignment loss, or ``clk_rx`` stopping. The link asks the
 receive side to clear its write pointers and waits for the acknowledge. It
 then holds its read side cleared, releases the request, and keeps the read
 side cleared until the acknowledge has fallen. Each side starts again only
-when it sees the other side's pointer at zero. The receive side starts
-writing video again at the next frame start, and audio and InfoFrames at the
-next sample group or packet. A cause that arrives during a flush is kept and
-starts one more flush when the current one ends. ``FLUSHES`` counts
-completed flushes. A flush started while ``clk_rx`` is stopped completes when
-the clock runs again.
+when it sees the other side's pointer at zero. The receive side writes again
+from the fourth receive clock edge after the request has fallen there. Video
+starts at the first frame start from that edge on. Audio and InfoFrames start
+with the first sample group or packet that arrives after the request has
+fallen, which waits in the staging slots until writing starts. A cause that
+arrives during a flush is kept and starts one more flush when the current one
+ends. ``FLUSHES`` counts completed flushes. A flush started while ``clk_rx``
+is stopped completes when the clock runs again.
 
 While the packer is not ready for video (``ENABLE`` is 0, a training pattern
 is selected, Mvid is not yet measured, or a line was aborted), the request is

@@ -48,12 +48,15 @@ Data flow
    * - ``rx_decode`` (x3)
      - rx
      - TMDS, TERC4, guard band and control decoding of eight characters
+   * - ``rx_descramble_sync``
+     - rx
+     - finds the unscrambled control period and the seed point for the three descramblers
+   * - ``rx_descramble`` (x3)
+     - rx
+     - HDMI 2.0 descrambling of every reading of every character
    * - ``rx_period``
      - rx
      - period classification of every character across the three channels
-   * - ``rx_descramble`` (x3)
-     - rx
-     - HDMI 2.0 descrambling
    * - ``rx_timing``
      - rx
      - measured video timing, blanking change, Gray-coded ``clk_rx`` cycle counter
@@ -145,7 +148,7 @@ Reset distribution
 
 Each ``reset_sync`` ends in one release flop for each group of units that it resets, and every release flop has its own ``test_mode`` bypass. The raw reset clears the two synchronizer stages and all the release flops at once. On release, every release flop takes the second stage on the same edge, so all copies of a reset let go together, at the third edge of the clock after the reset input rises. That extra edge is counted in the minimum reset lengths of the interface specification.
 
-With one net for each reset, the receive reset reached 7,176 flops from the bypass gate of ``u_rx_reset``, and global placement's repair stopped on it (RSZ-2008, no buffering option for the gate's output). A net of several hundred flops is an ordinary high-fanout net for the repair, so we group units up to about 1,000 flops, by channel where the receive units come in threes. ``rx_packet`` alone has about 1,570, so its SDP staging slots get a copy of their own (``sdp_slot_rst_n``). The table gives the reset pins of each copy in the synthesized netlist, with the largest at 938.
+With one net for each reset, the receive reset reached 7,176 flops from the bypass gate of ``u_rx_reset``, and global placement's repair stopped on it (RSZ-2008, no buffering option for the gate's output). A net of several hundred flops is an ordinary high-fanout net for the repair, so we group units up to about 1,000 flops, by channel where the receive units come in threes. ``rx_packet`` alone has about 1,570, so its SDP staging slots get a copy of their own (``sdp_slot_rst_n``). The table gives the reset pins of each copy in the synthesized netlist, with the largest at 1,019.
 
 .. list-table::
    :header-rows: 1
@@ -158,23 +161,23 @@ With one net for each reset, the receive reset reached 7,176 flops from the bypa
    * - ``u_rx_reset``
      - ``rx_ch0_rst_n``
      - ``u_align0``, ``u_decode0``, ``u_descramble0``
-     - 682
+     - 755
    * -
      - ``rx_ch1_rst_n``
      - ``u_align1``, ``u_decode1``, ``u_descramble1``
-     - 713
+     - 754
    * -
      - ``rx_ch2_rst_n``
      - ``u_align2``, ``u_decode2``, ``u_descramble2``
-     - 721
+     - 762
    * -
      - ``rx_deskew_rst_n``
-     - ``u_deskew`` and the registered lock level ``rx_all_locked``
-     - 818
+     - ``u_deskew``, ``u_descramble_sync`` and the registered lock level ``rx_all_locked``
+     - 836
    * -
      - ``rx_period_rst_n``
      - ``u_period``
-     - 783
+     - 1,019
    * -
      - ``rx_timing_rst_n``
      - ``u_timing``
@@ -236,8 +239,8 @@ Units
 .. include:: plan/rx_align.rst
 .. include:: plan/rx_deskew.rst
 .. include:: plan/rx_decode.rst
-.. include:: plan/rx_period.rst
 .. include:: plan/rx_descramble.rst
+.. include:: plan/rx_period.rst
 .. include:: plan/rx_timing.rst
 .. include:: plan/rx_pixel_align.rst
 .. include:: plan/rx_island.rst

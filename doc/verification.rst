@@ -26,7 +26,8 @@ with Verilator and runs each entry once:
    signoff run signoff/h2dp.toml --only design,bench --out build/bench/signoff -j 4
 
 ``build/bench/build.sh`` builds the same bench locally into ``build/bench/sim/obj``. A run passes when its
-last line is ``BENCH PASS``. A watchdog ends every run with ``BENCH FAIL`` after 5 ms of simulated time.
+last line is ``BENCH PASS``. A watchdog ends every run with ``BENCH FAIL`` after 5 ms of simulated time,
+to which the dithering step of ``test=maud_cts`` adds 6 ms.
 Useful plusargs are ``+seed=N``, ``+sweep=N`` (reset offsets in the resets run, 2 by default),
 ``+rx_ns=T`` (forces the ``clk_rx`` period) and ``+random_start``.
 
@@ -78,8 +79,16 @@ Runs
        back in one island, N 9,408 with CTS 990,000 and then N 3,072 with CTS 445,500. The ACR of every
        frame stops just before them and is not sent again in the run. ``ACR_N`` and ``ACR_CTS`` must
        read the second pair 200 link clocks later, and two frames later the last timestamp SDP must
-       carry its Maud (994 or 995). ``BCH_CORRECTED`` must rise by exactly 68.
-     - O2, O3, staging limits, drop count, two ACR packets in one island
+       carry its Maud (994 or 995). ``BCH_CORRECTED`` must rise by exactly 68. Last, after both
+       resets, lines of Hactive 1,920 with a back porch of 700 characters at 74.25 MHz carry an
+       island of 18 packets each: one-sample audio packets and an InfoFrame in about one of ten,
+       never two in a row. ``PACKETS_DROPPED`` must read 0 after a frame of this load. Then
+       ``CONTROL.FLUSH`` is written 30 times, 300 to 3,200 link clocks apart, and
+       ``PACKETS_DROPPED`` must read 0 each time 100 to 500 link clocks after the write.
+       ``FLUSHES`` must rise by exactly 30, and once video is back with the normal content, audio
+       and InfoFrame SDPs must arrive and ``PACKETS_DROPPED`` must still read 0.
+     - O2, O3, staging limits, drop count, two ACR packets in one island, packets just after a
+       flush
    * - ``test=formats``
      - 1080p60 to 1080p30, 1080p30 to 4K60, Maud for three N/CTS pairs at 4K60, 4K60 to 1080p60, and
        1080p60 to 1080p50, which keeps the clock and changes Htotal. Each switch must give NoVideoStream
@@ -101,11 +110,17 @@ Runs
        then does the steps of ``test=maud_cts``.
      - RX_STOPPED and first Mvid after reset
    * - ``test=maud_cts``
-     - Run as the second part of ``test=rate_start``. 4K60 with islands and N 6,144. CTS is 594,000 for four frames and then 1,000. For two frames
-       from the change ``MVID`` and ``MAUD`` are read together about every 160 link clocks, and every
-       ``MAUD`` and every timestamp Maud must be the floor or the ceiling of 4 x N x Mvid / CTS for
-       the Mvid read with it or the one before (the BS groups give the Mvid of a timestamp).
-     - Maud after a new CTS
+     - Run as the second part of ``test=rate_start``. 4K60 with islands and N 6,144. First the CTS
+       dithers between 594,000 and 594,001 for 96 windows of 8,192 link clocks. ``MVID``, ``MAUD`` and
+       ``ACR_CTS`` are read once per window, about 1,000 link clocks after its end, and after every
+       eleventh read (0.67 ms) the source sends one ACR packet with the other CTS, whose Maud is read
+       half a window later. The mean of the 104 ``MAUD`` values must be within 0.02 of the mean of
+       4 x N x ``MVID`` / ``ACR_CTS`` over the same reads (bound below). Then CTS goes from 594,000 to
+       1,000. For two frames from the change ``MVID`` and ``MAUD`` are read together about every 160
+       link clocks, and every ``MAUD`` and every timestamp Maud, in both parts, must be the floor or the
+       ceiling of 4 x N x Mvid / CTS for the Mvid read with it or the one before (the BS groups give the
+       Mvid of a timestamp).
+     - Maud after a new CTS, mean Maud with a dithering CTS
    * - ``test=deskew``
      - Random start. A skew of exactly 8 characters must align. A skew of 9 characters must give
        ``EVENT.DESKEW_FAIL``, no ``STATUS.DESKEW_VALID`` and no video, and 8 characters again, with every
@@ -128,9 +143,14 @@ Runs
        video, then video again each time.
      - L2, R3, C1 and C3 (in part)
    * - ``test=scramble``
-     - 4K60 with negative sync polarity. HDMI scrambling off with DP scrambling on, then HDMI scrambling
-       on with DP scrambling off.
-     -
+     - 4K60 with negative sync polarity and a front porch of 130 (Htotal 4,354), with audio, ACR,
+       InfoFrames and GCP, first with HDMI scrambling off and DP scrambling on. Then the receive side is
+       reset, ``HDMI_DESCRAMBLE`` is set with DP scrambling off, and the source starts to scramble at its
+       next line, in mid-field, from random LFSR states. With this Htotal every UCP after the first one
+       follows a scrambled character that matches it (see HDMI scrambling). Video must come back within
+       10 frames, and the frame after that must carry every pixel and at least one timestamp, one audio
+       and one InfoFrame SDP.
+     - HDMI 2.0 scrambling, start in mid-field, UCP run of 9
    * - ``test=line_end``
      - Lines with long back porches at the 4K60 clocks and vertical timing, so that the last words of a
        line are alone in the FIFO: Hactive 256 with front porch 16, sync 8 and back porch 120 at
@@ -143,10 +163,88 @@ Every run with video brings it up the same way. The link is held with ``CONTROL.
 ``STATUS`` shows a locked, deskewed and measured stream, and ``EVENT.OVERFLOW`` must still be clear once
 video runs (C3). The physical cases B1 to B3 are checked in the flow, not here.
 
+HDMI scrambling
+---------------
+
+The workload, resets, islands, maud_cts, deskew, slip and fifo runs scramble from the start of the
+source, and the scramble run starts in mid-field. The formats, rates, line_end and config runs send
+unscrambled characters with ``HDMI_DESCRAMBLE`` clear, and nothing may then be descrambled.
+
+The source scrambles as the HDMI Specification 2.0b, section 6.1.2 describes. The text of that section is
+not available to the project. Public summaries of it (for example Synopsys, "HDMI: How Scrambling Enables
+Higher Data Rates") say that scrambling covers active video, data islands, guard bands and most control
+periods, that an 8-character part of a control period, the unscrambled control period (UCP), is sent
+unscrambled, and that one such period a field (the scrambler synchronization control period) keeps the
+descrambler in step. The figures below are typed in from that section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - LFSR
+     - x^16 + x^5 + x^4 + x^3 + 1, 8 steps a character, first output bit in bit 0 of the key byte
+   * - Seeds
+     - 0xFFFF on channel 0, 0xFFFE on channel 1, 0xFFFD on channel 2 (key bytes FF 17 C0 14 from 0xFFFF)
+   * - UCP
+     - 8 characters
+
+The rules below are the project's reading where the summaries are silent, which is every bit-level
+rule, the place and content of the UCP, the point where the seeds are loaded and the way the receiver
+finds the UCP. The RTL and the bench share them.
+
+* Every character of every channel takes the next key byte of its channel, whatever its class, except
+  the 8 characters of the UCP, which take none.
+* A video character is XORed with the key byte before TMDS coding. A TERC4 value (island data, and the
+  channel 0 character of the island guard bands, which is the code of {1, 1, VSYNC, HSYNC}) is XORed
+  with bits 3:0.
+* A control character carries {C1, C0} XOR bits 1:0. A scrambled control period is therefore still made
+  of the four control tokens, and the aligners and the deskew markers work on it.
+* A guard band token (0x2CC or 0x133, which are complements) is sent inverted when bit 0 is set.
+* The UCP is sent once a field, as the first 8 characters of active VSYNC. Channel 0 carries its plain
+  sync bits and channels 1 and 2 carry CTL 00 (0x354). Every channel's LFSR is loaded with its seed for
+  the character after the UCP, which takes key byte FF.
+* The receiver takes a run of 8 or more characters with control tokens on all three channels, one token
+  on channel 0 throughout and 0x354 on channels 1 and 2, as received, for a UCP. It loads the seeds for
+  the character that ends the run and takes the last 8 characters of the run as the UCP.
+
+No preamble, guard band or island of the source may overlap the UCP. Islands start at character 16 of a
+line or later, and line 0 is never active, so this holds for every format. Channel 0 keeps one token
+through the UCP only if HSYNC lasts at least 8 characters. Every format of the bench has that, and the
+shortest pulse (8 characters) is in the line_end run, which does not scramble.
+
+A scrambled character before the UCP matches it with a probability of 1/64 and lengthens the run at its
+front. The character after the UCP never matches, because key byte FF inverts C1 and C0 on channels 1 and
+2. Whether the character before a UCP matches depends only on the frame size. It takes key byte
+Htotal x Vtotal - 9 (counted from 0) from the seeds and matches when bits 1:0 of that byte are 11 on
+channel 0, where both sync bits change at the UCP, and 00 on channels 1 and 2. The 4K60 frames of the
+cases (4,400 by 14 characters) take byte 61,591, whose bits 1:0 are 00 on all three channels, so their
+UCPs are runs of exactly 8. The scramble run uses Htotal 4,354, whose byte 60,947 gives 11, 00 and 00, so
+each of its UCPs is a run of 9. A receiver that loads the seeds as soon as a run reaches 8 characters,
+and not where it ends, stays in step after runs of exactly 8, so only the scramble run finds it.
+
+After a receive reset or the setting of ``HDMI_DESCRAMBLE`` the receiver is out of step until the first
+UCP, up to a frame later (about 104 us at 4K60), and after a slip it can be. A source that scrambles from
+the start sends a UCP first, before the bench resets the receive side, so the receiver waits for the next
+one. The bench treats this time as part of the disruption, as it does for any other start. ``bring_up``
+allows 8 frames for ``STATUS`` to show a measured stream and 8 more for the first whole frame, and
+``expect_recovery`` allows 10 frames. Whatever reaches the link in that time is still checked, so a line
+must be one that was sent and an SDP must carry a packet that was sent.
+
 Checking rules
 --------------
 
 A few rules of the checker follow from the plan and are worth knowing when a run fails.
+
+The mean Maud of ``test=maud_cts`` takes in every Maud result once, the result of each window through
+the read in that window and the result of each ACR packet through the read half a window after it.
+With the remainder carried, the sum of the results is exact to within one count, which is 0.0096 on the
+mean of 104 reads. A remainder dropped at each change of CTS loses on average half a count, so the 8
+changes put the mean about 0.04 low. The bound of 0.02 lies between the two. The RTL gives 1,491.2212
+against 1,491.2257, and RTL that drops the remainder at every new CTS fails with
+``mean MAUD 1491.1731 over 96 windows with CTS dithering, expected 1491.2257 within 0.02``. Reading
+once per window alone would miss the 8 results of the ACR packets, each a floor or a ceiling. That moves
+the mean of the carried case by up to about 0.02 and leaves no clear gap to the dropped case.
 
 The TU fill is checked against every Mvid that the model allows for the format. Each candidate runs its
 own copy of the fill accumulator and is dropped when a TU disagrees with it, and the run fails when no
@@ -433,6 +531,11 @@ the same two cores the same day, which is within the spread of the machine. The 
 ends the resets run replaces the one in its middle, so the run stays at 2.16 ms, and the runs took 49 s
 in the run of 00:39 on two cores. The 40 s budget is still not met. That makes mutants slow but fails no
 check. The two ACR packets at the end of the islands run add a frame to it, 0.82 ms against 0.71 ms.
+The flushes under full islands that now end it take it to 1.66 ms, which is still shorter than the fifo
+and formats runs.
+The dithering CTS of the maud_cts steps takes 5.82 ms of 4K60 in place of a wait of three frames, so the
+rate_start run ends at 7.07 ms against 1.56 ms and is now the longest run. Built at -O0 as for
+``make test-bench-checks``, it takes 113 s against 20 s on one core, where the formats run takes 45 s.
 
 Most of that time is spent in the design rather than in the bench. A perf profile of the formats run puts
 about 90% of the simulator time in the design's logic and in Verilator's trigger and active-region evaluation,
@@ -595,19 +698,20 @@ The rows after the first three are from earlier rounds. The survivors that stay 
        mode (integration notes, Test) and a reset at the start. The proof without the spacing also holds with ``test_mode`` free.
 
        A second proof takes the receive chain of ``h2dp_top`` from the three aligners through
-       ``rx_deskew`` (``DESKEW_DEPTH`` 2), ``rx_decode`` and ``rx_period``, with any input words and one
+       ``rx_deskew`` (``DESKEW_DEPTH`` 2), ``rx_decode``, ``rx_descramble`` (channel 0, which carries the
+       valid) and ``rx_period``, with any input words and one
        receive reset at any edge, since all copies of ``u_rx_reset`` assert and release together (design
-       plan, Reset distribution). Out of reset the stream valid falls only 5 ``clk_rx`` edges after a
+       plan, Reset distribution). Out of reset the stream valid falls only 6 ``clk_rx`` edges after a
        ``lock_lost`` pulse of an aligner or a ``lost`` pulse of ``rx_deskew``, the pulses that
        ``u_align_lost_event`` carries to the link as ``ALIGN_LOST``. In a receive reset the same reset
        holds ``rx_pixel_align``, which then gives nothing extra. The extra entry therefore reaches the
-       write port of the video FIFO only 7 receive clocks after a loss. ABC's scorr over 4 frames
-       followed by pdr proves the two unit proofs in 8 and 7 s and the chain in 25 s, each alone on one
-       core. The bad input, the mutant that also keeps ``pixel_armed`` through invalid words, fails at
-       step 6 in 6 s, and the chain with the fall expected 4 edges after the loss fails at step 34 in
-       195 s, again each alone. These times vary with pdr's search, and its trace for the chain has
-       ended anywhere between steps 34 and 72. Without the ``lost`` pulse of ``rx_deskew`` in the
-       history, the chain fails at step 62. ``prove.sh`` runs the three proofs by default, the two
+       write port of the video FIFO only 8 receive clocks after a loss. ABC's scorr over 4 frames
+       followed by pdr proves the two unit proofs in 8 and 7 s, each alone on one core, and the chain
+       in 20 s. The bad input, the mutant that also keeps ``pixel_armed`` through invalid words, fails
+       at step 6 in 6 s alone, and the chain with the fall expected 5 edges after the loss fails at
+       step 60 in 82 s. The chain times were taken with other jobs on the same three cores. These
+       times vary with pdr's search, and its trace for the chain has ended anywhere between steps 34
+       and 72. Without the ``lost`` pulse of ``rx_deskew`` in the history, the chain fails at step 53. ``prove.sh`` runs the three proofs by default, the two
        inputs that must fail with ``bad``, the two comparisons at every edge, which fail as well, with
        ``visible``, and the run with ``test_mode`` free with ``scan``.
 

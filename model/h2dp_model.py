@@ -433,14 +433,17 @@ def staging_drops(row):
 
 # HDMI stimulus
 
-def hdmi_line(timing, line, pixels, islands, counts, seeds, scramble, control_run):
+def hdmi_line(timing, line, pixels, islands, counts, seeds, scramble):
     """Characters of one line on the three channels.
 
     timing: dict of the format; line: 0 at the vsync leading edge; pixels: list of
     (r, g, b) for an active line or None; islands: list of (start, packets) where each
     packet is (header, subpackets); counts: TMDS disparity per channel (updated);
-    seeds: scrambler state per channel (updated); control_run: consecutive control
-    characters so far. Returns (chars per channel, control_run).
+    seeds: scrambler state per channel (updated). With scramble set, every character
+    takes the next byte of its channel's LFSR except the 8 characters of the
+    unscrambled control period at the start of line 0, after which the seeds are
+    loaded (HDMI Specification 2.0b, section 6.1.2, as the design plan reads it).
+    Returns the chars per channel.
     """
     htotal = timing["htotal"]
     hsw, hstart, hactive = timing["hsw"], timing["hstart"], timing["hactive"]
@@ -467,42 +470,40 @@ def hdmi_line(timing, line, pixels, islands, counts, seeds, scramble, control_ru
                 payload[position + j] = (header, subs, j)
             position += 32
         kinds[position] = kinds[position + 1] = "igb"
+    ucp = scramble and line == 0
     out = ([], [], [])
     cached = {}
     for x in range(htotal):
         hs = int(x < hsw) ^ timing["hsp"]
         kind = kinds[x]
-        if kind in ("ctrl", "vpre", "ipre"):
-            ctl1 = 0
-            ctl2 = 0
-            if kind == "vpre":
-                ctl1 = 1
-            elif kind == "ipre":
-                ctl1 = ctl2 = 1
-            chars = (CONTROL_TOKENS[hs | vs << 1], CONTROL_TOKENS[ctl1], CONTROL_TOKENS[ctl2])
-            for c in range(3):
-                out[c].append(chars[c])
+        if ucp and x < 8:
+            for c, value in enumerate((hs | vs << 1, 0, 0)):
+                out[c].append(CONTROL_TOKENS[value])
                 counts[c] = 0
-            control_run += 1
+            if x == 7:
+                seeds[:] = list(HDMI_SEEDS)
             continue
-        if control_run >= 8:
+        keys = [0, 0, 0]
+        if scramble:
             for c in range(3):
-                seeds[c] = HDMI_SEEDS[c]
-        control_run = 0
-        if kind == "vgb":
+                keys[c], seeds[c] = next_byte(seeds[c])
+        if kind in ("ctrl", "vpre", "ipre"):
+            ctl1 = int(kind in ("vpre", "ipre"))
+            ctl2 = int(kind == "ipre")
+            for c, value in enumerate((hs | vs << 1, ctl1, ctl2)):
+                out[c].append(CONTROL_TOKENS[value ^ (keys[c] & 3)])
+                counts[c] = 0
+        elif kind == "vgb":
             for c in range(3):
-                out[c].append(VIDEO_GUARD[c])
+                out[c].append(VIDEO_GUARD[c] ^ (0x3FF if keys[c] & 1 else 0))
         elif kind == "igb":
-            out[0].append(TERC4[0xC | vs << 1 | hs])
-            out[1].append(ISLAND_GUARD)
-            out[2].append(ISLAND_GUARD)
+            out[0].append(TERC4[(0xC | vs << 1 | hs) ^ (keys[0] & 0xF)])
+            for c in (1, 2):
+                out[c].append(ISLAND_GUARD ^ (0x3FF if keys[c] & 1 else 0))
         elif kind == "video":
             r, g, b = payload[x]
             for c, value in enumerate((b, g, r)):
-                if scramble:
-                    key, seeds[c] = next_byte(seeds[c])
-                    value ^= key
-                q, counts[c] = tmds_encode(value, counts[c])
+                q, counts[c] = tmds_encode(value ^ keys[c], counts[c])
                 out[c].append(q)
         else:
             header, subs, j = payload[x]
@@ -512,12 +513,8 @@ def hdmi_line(timing, line, pixels, islands, counts, seeds, scramble, control_ru
             values = list(cached[key][j])
             values[0] = (values[0] & 0xC) | hs | vs << 1
             for c in range(3):
-                value = values[c]
-                if scramble:
-                    mask, seeds[c] = next_byte(seeds[c])
-                    value ^= mask & 0xF
-                out[c].append(TERC4[value])
-    return out, control_run
+                out[c].append(TERC4[values[c] ^ (keys[c] & 0xF)])
+    return out
 
 
 def pixel_value(seed, frame, line, x):

@@ -177,13 +177,11 @@ module h2dp_top #(
   logic [31:0] dec_terc4  [3];
   logic [15:0] dec_ctl    [3];
   logic [7:0]  dec_is_ctl [3];
-  logic [7:0]  dec_is_vgb [3];
-  logic [7:0]  dec_is_igb [3];
+  logic [7:0]  dec_is_2cc [3];
+  logic [7:0]  dec_is_133 [3];
   logic [2:0]  dec_valid;
 
-  rx_decode #(
-    .CHANNEL (0)
-  ) u_decode0 (
+  rx_decode u_decode0 (
     .clk      (clk_rx),
     .rst_n    (rx_ch0_rst_n),
     .in_valid (deskew_valid),
@@ -193,13 +191,11 @@ module h2dp_top #(
     .terc4    (dec_terc4[0]),
     .ctl      (dec_ctl[0]),
     .is_ctl   (dec_is_ctl[0]),
-    .is_vgb   (dec_is_vgb[0]),
-    .is_igb   (dec_is_igb[0])
+    .is_2cc   (dec_is_2cc[0]),
+    .is_133   (dec_is_133[0])
   );
 
-  rx_decode #(
-    .CHANNEL (1)
-  ) u_decode1 (
+  rx_decode u_decode1 (
     .clk      (clk_rx),
     .rst_n    (rx_ch1_rst_n),
     .in_valid (deskew_valid),
@@ -209,13 +205,11 @@ module h2dp_top #(
     .terc4    (dec_terc4[1]),
     .ctl      (dec_ctl[1]),
     .is_ctl   (dec_is_ctl[1]),
-    .is_vgb   (dec_is_vgb[1]),
-    .is_igb   (dec_is_igb[1])
+    .is_2cc   (dec_is_2cc[1]),
+    .is_133   (dec_is_133[1])
   );
 
-  rx_decode #(
-    .CHANNEL (2)
-  ) u_decode2 (
+  rx_decode u_decode2 (
     .clk      (clk_rx),
     .rst_n    (rx_ch2_rst_n),
     .in_valid (deskew_valid),
@@ -225,19 +219,23 @@ module h2dp_top #(
     .terc4    (dec_terc4[2]),
     .ctl      (dec_ctl[2]),
     .is_ctl   (dec_is_ctl[2]),
-    .is_vgb   (dec_is_vgb[2]),
-    .is_igb   (dec_is_igb[2])
+    .is_2cc   (dec_is_2cc[2]),
+    .is_133   (dec_is_133[2])
   );
 
   // ------------------------------------------------------------------
-  // Receive: period classification and descrambling
+  // Receive: descrambling and period classification
   // ------------------------------------------------------------------
   logic        rx_scramble_en;
-  logic        period_valid;
-  logic [23:0] period_class;
-  logic [7:0]  period_sscp;
-  logic [63:0] period_data  [3];
-  logic [31:0] period_terc4 [3];
+  logic [7:0]  scramble_ucp;
+  logic [7:0]  scramble_reload;
+  logic        descrambled_valid;
+  logic [63:0] descrambled_data   [3];
+  logic [31:0] descrambled_terc4  [3];
+  logic [15:0] descrambled_ctl    [3];
+  logic [7:0]  descrambled_is_ctl [3];
+  logic [7:0]  descrambled_is_vgb [3];
+  logic [7:0]  descrambled_is_igb [3];
   logic        stream_valid;
   logic [23:0] stream_class;
   logic [7:0]  stream_hsync;
@@ -245,72 +243,107 @@ module h2dp_top #(
   logic [63:0] stream_data  [3];
   logic [31:0] stream_terc4 [3];
 
-  rx_period u_period (
-    .clk          (clk_rx),
-    .rst_n        (rx_period_rst_n),
-    .test_mode    (test_mode),
-    .scramble_en  (rx_scramble_en),
-    .in_valid     (dec_valid[0]),
-    .in_data      (dec_data),
-    .in_terc4     (dec_terc4),
-    .in_ctl       (dec_ctl),
-    .in_is_ctl    (dec_is_ctl),
-    .in_is_vgb    (dec_is_vgb),
-    .in_is_igb    (dec_is_igb),
-    .valid        (period_valid),
-    .char_class   (period_class),
-    .sscp         (period_sscp),
-    .data         (period_data),
-    .terc4        (period_terc4),
-    .valid_d      (stream_valid),
-    .char_class_d (stream_class),
-    .hsync_d      (stream_hsync),
-    .vsync_d      (stream_vsync)
+  // The deskewed words are one word ahead of the decoders
+  rx_descramble_sync u_descramble_sync (
+    .clk      (clk_rx),
+    .rst_n    (rx_deskew_rst_n),
+    .in_valid (deskew_valid),
+    .chars0   (deskew_ch0),
+    .chars1   (deskew_ch1),
+    .chars2   (deskew_ch2),
+    .ucp      (scramble_ucp),
+    .reload   (scramble_reload)
   );
 
   rx_descramble #(
     .CHANNEL (0)
   ) u_descramble0 (
-    .clk         (clk_rx),
-    .rst_n       (rx_ch0_rst_n),
-    .enable      (rx_scramble_en),
-    .in_valid    (period_valid),
-    .char_class  (period_class),
-    .sscp        (period_sscp),
-    .in_data     (period_data[0]),
-    .in_terc4    (period_terc4[0]),
-    .out_data    (stream_data[0]),
-    .out_terc4   (stream_terc4[0])
+    .clk       (clk_rx),
+    .rst_n     (rx_ch0_rst_n),
+    .enable    (rx_scramble_en),
+    .in_valid  (dec_valid[0]),
+    .ucp       (scramble_ucp),
+    .reload    (scramble_reload),
+    .in_data   (dec_data[0]),
+    .in_terc4  (dec_terc4[0]),
+    .in_ctl    (dec_ctl[0]),
+    .in_is_ctl (dec_is_ctl[0]),
+    .in_is_2cc (dec_is_2cc[0]),
+    .in_is_133 (dec_is_133[0]),
+    .valid     (descrambled_valid),
+    .data      (descrambled_data[0]),
+    .terc4     (descrambled_terc4[0]),
+    .ctl       (descrambled_ctl[0]),
+    .is_ctl    (descrambled_is_ctl[0]),
+    .is_vgb    (descrambled_is_vgb[0]),
+    .is_igb    (descrambled_is_igb[0])
   );
 
   rx_descramble #(
     .CHANNEL (1)
   ) u_descramble1 (
-    .clk         (clk_rx),
-    .rst_n       (rx_ch1_rst_n),
-    .enable      (rx_scramble_en),
-    .in_valid    (period_valid),
-    .char_class  (period_class),
-    .sscp        (period_sscp),
-    .in_data     (period_data[1]),
-    .in_terc4    (period_terc4[1]),
-    .out_data    (stream_data[1]),
-    .out_terc4   (stream_terc4[1])
+    .clk       (clk_rx),
+    .rst_n     (rx_ch1_rst_n),
+    .enable    (rx_scramble_en),
+    .in_valid  (dec_valid[1]),
+    .ucp       (scramble_ucp),
+    .reload    (scramble_reload),
+    .in_data   (dec_data[1]),
+    .in_terc4  (dec_terc4[1]),
+    .in_ctl    (dec_ctl[1]),
+    .in_is_ctl (dec_is_ctl[1]),
+    .in_is_2cc (dec_is_2cc[1]),
+    .in_is_133 (dec_is_133[1]),
+    .valid     (),
+    .data      (descrambled_data[1]),
+    .terc4     (descrambled_terc4[1]),
+    .ctl       (descrambled_ctl[1]),
+    .is_ctl    (descrambled_is_ctl[1]),
+    .is_vgb    (descrambled_is_vgb[1]),
+    .is_igb    (descrambled_is_igb[1])
   );
 
   rx_descramble #(
     .CHANNEL (2)
   ) u_descramble2 (
-    .clk         (clk_rx),
-    .rst_n       (rx_ch2_rst_n),
-    .enable      (rx_scramble_en),
-    .in_valid    (period_valid),
-    .char_class  (period_class),
-    .sscp        (period_sscp),
-    .in_data     (period_data[2]),
-    .in_terc4    (period_terc4[2]),
-    .out_data    (stream_data[2]),
-    .out_terc4   (stream_terc4[2])
+    .clk       (clk_rx),
+    .rst_n     (rx_ch2_rst_n),
+    .enable    (rx_scramble_en),
+    .in_valid  (dec_valid[2]),
+    .ucp       (scramble_ucp),
+    .reload    (scramble_reload),
+    .in_data   (dec_data[2]),
+    .in_terc4  (dec_terc4[2]),
+    .in_ctl    (dec_ctl[2]),
+    .in_is_ctl (dec_is_ctl[2]),
+    .in_is_2cc (dec_is_2cc[2]),
+    .in_is_133 (dec_is_133[2]),
+    .valid     (),
+    .data      (descrambled_data[2]),
+    .terc4     (descrambled_terc4[2]),
+    .ctl       (descrambled_ctl[2]),
+    .is_ctl    (descrambled_is_ctl[2]),
+    .is_vgb    (descrambled_is_vgb[2]),
+    .is_igb    (descrambled_is_igb[2])
+  );
+
+  rx_period u_period (
+    .clk        (clk_rx),
+    .rst_n      (rx_period_rst_n),
+    .test_mode  (test_mode),
+    .in_valid   (descrambled_valid),
+    .in_data    (descrambled_data),
+    .in_terc4   (descrambled_terc4),
+    .in_ctl     (descrambled_ctl),
+    .in_is_ctl  (descrambled_is_ctl),
+    .in_is_vgb  (descrambled_is_vgb),
+    .in_is_igb  (descrambled_is_igb),
+    .valid      (stream_valid),
+    .char_class (stream_class),
+    .hsync      (stream_hsync),
+    .vsync      (stream_vsync),
+    .data       (stream_data),
+    .terc4      (stream_terc4)
   );
 
   // ------------------------------------------------------------------
@@ -380,9 +413,11 @@ module h2dp_top #(
   logic [31:0]  aud_wr_data;
   logic         aud_wr_en;
   logic [8:0]   aud_wr_free;
+  logic         aud_wr_open;
   logic [31:0]  sdp_wr_data;
   logic         sdp_wr_en;
   logic [8:0]   sdp_wr_free;
+  logic         sdp_wr_open;
   logic [15:0]  rx_bch_corrected;
   logic [15:0]  rx_bch_uncorrectable;
   logic [15:0]  rx_packets_dropped;
@@ -420,9 +455,11 @@ module h2dp_top #(
     .aud_wr_data        (aud_wr_data),
     .aud_wr_en          (aud_wr_en),
     .aud_wr_free        (aud_wr_free),
+    .aud_wr_open        (aud_wr_open),
     .sdp_wr_data        (sdp_wr_data),
     .sdp_wr_en          (sdp_wr_en),
     .sdp_wr_free        (sdp_wr_free),
+    .sdp_wr_open        (sdp_wr_open),
     .bch_corrected      (rx_bch_corrected),
     .bch_uncorrectable  (rx_bch_uncorrectable),
     .packets_dropped    (rx_packets_dropped)
@@ -482,6 +519,7 @@ module h2dp_top #(
     .wr_data   (aud_wr_data),
     .wr_en     (aud_wr_en),
     .wr_free   (aud_wr_free),
+    .wr_open   (aud_wr_open),
     .rd_clk    (clk_link),
     .rd_rst_n  (link_sdp_rst_n),
     .rd_clear  (link_fifo_clear),
@@ -504,6 +542,7 @@ module h2dp_top #(
     .wr_data   (sdp_wr_data),
     .wr_en     (sdp_wr_en),
     .wr_free   (sdp_wr_free),
+    .wr_open   (sdp_wr_open),
     .rd_clk    (clk_link),
     .rd_rst_n  (link_sdp_rst_n),
     .rd_clear  (link_fifo_clear),

@@ -6,7 +6,7 @@
 // The fill accumulator hands the packer 52 or 53 (at 4K60) valid symbols per
 // TU so that the average is exact, and a serial multiply and divide turns N,
 // CTS and Mvid into Maud, carrying the remainder from one result to the next
-// while CTS stays the same.
+// whenever it is below the CTS of the next.
 module link_rate (
   input  logic        clk,
   input  logic        rst_n,
@@ -466,7 +466,6 @@ module link_rate (
   // remainder is loaded at bit 19, where the 19 right shifts of the
   // multiply bring it down to bit 0.
   logic        cts_zero;
-  logic        cts_changed;
   logic [19:0] remainder_carried;
   logic        divider_multiply;
   logic [5:0]  divider_step;
@@ -486,7 +485,6 @@ module link_rate (
   logic        maud_clk;
 
   assign cts_zero     = (acr[19:0] == 20'd0);
-  assign cts_changed  = (acr[19:0] != divider_cts);
   assign divider_last = divider_multiply ? (divider_step == 6'(MULTIPLY_STEPS - 1))
                                          : (divider_step == 6'(DIVIDE_STEPS - 1));
 
@@ -534,9 +532,11 @@ module link_rate (
   assign partial_sum = {1'b0, product[41:19]} + (product[0] ? {2'd0, divider_multiplicand} : 24'd0);
   assign trial       = {remainder, product[41]} - {1'b0, divider_cts};
 
-  // The remainder is a fraction of the last CTS. Carried into a smaller CTS
-  // it would add up to old/new counts to the quotient, so a new CTS drops it.
-  assign remainder_carried = cts_changed ? 20'd0 : remainder;
+  // The remainder is a fraction of the CTS it came from. Below the CTS of the
+  // next division it adds less than one count, so it is carried and the mean
+  // stays exact while CTS dithers. A larger one is dropped, because a
+  // remainder of CTS 594,000 carried into CTS 1,000 could add up to 594.
+  assign remainder_carried = (remainder < acr[19:0]) ? remainder : 20'd0;
 
   // A zero CTS gives Maud 0 and drops the carried remainder
   always_comb begin

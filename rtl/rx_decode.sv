@@ -1,7 +1,5 @@
 // TMDS, TERC4, guard band and control token decoding of one channel
-module rx_decode #(
-  parameter int CHANNEL = 0
-) (
+module rx_decode (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        in_valid,
@@ -11,13 +9,9 @@ module rx_decode #(
   output logic [31:0] terc4,
   output logic [15:0] ctl,
   output logic [7:0]  is_ctl,
-  output logic [7:0]  is_vgb,
-  output logic [7:0]  is_igb
+  output logic [7:0]  is_2cc,
+  output logic [7:0]  is_133
 );
-
-  localparam logic [9:0] VIDEO_GUARD  = (CHANNEL == 1) ? 10'h133 : 10'h2CC;
-  localparam logic [9:0] ISLAND_GUARD = 10'h133;
-  localparam logic       HAS_ISLAND_GUARD = (CHANNEL != 0);
 
   function automatic logic [7:0] video_decode(input logic [9:0] code);
     logic [7:0] plain;
@@ -71,8 +65,8 @@ module rx_decode #(
   logic [31:0] terc4_next;
   logic [15:0] ctl_next;
   logic [7:0]  is_ctl_next;
-  logic [7:0]  is_vgb_next;
-  logic [7:0]  is_igb_next;
+  logic [7:0]  is_2cc_next;
+  logic [7:0]  is_133_next;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
@@ -84,8 +78,8 @@ module rx_decode #(
       terc4_next[4*k +: 4] = terc4_decode(code);
       ctl_next[2*k +: 2] = control[1:0];
       is_ctl_next[k] = control[2];
-      is_vgb_next[k] = (code == VIDEO_GUARD);
-      is_igb_next[k] = HAS_ISLAND_GUARD && (code == ISLAND_GUARD);
+      is_2cc_next[k] = (code == 10'h2CC);
+      is_133_next[k] = (code == 10'h133);
     end
   end
 
@@ -96,16 +90,16 @@ module rx_decode #(
       terc4  <= '0;
       ctl    <= '0;
       is_ctl <= '0;
-      is_vgb <= '0;
-      is_igb <= '0;
+      is_2cc <= '0;
+      is_133 <= '0;
     end else begin
       valid  <= in_valid;
       data   <= data_next;
       terc4  <= terc4_next;
       ctl    <= ctl_next;
       is_ctl <= is_ctl_next;
-      is_vgb <= is_vgb_next;
-      is_igb <= is_igb_next;
+      is_2cc <= is_2cc_next;
+      is_133 <= is_133_next;
     end
   end
 

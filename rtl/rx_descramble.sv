@@ -1,8 +1,9 @@
-// Descrambling of one channel. The 16-bit LFSR is reloaded with the channel
-// seed before every synchronization character and gives one byte for each video
-// or island character. Up to eight bytes are needed per clock, so the state after
-// m bytes and the m-th byte are taken from constant XOR maps of the register
-// instead of stepping the LFSR 64 times in a row.
+// Descrambling of one channel. Every character outside the UCP takes the next
+// byte of the 16-bit LFSR, whatever its class: the TMDS data reading is XORed
+// with the byte, the TERC4 reading with bits 3:0, the control reading with
+// bits 1:0, and bit 0 turns a guard band token over. A word can use up to
+// eight bytes, so the state after m bytes and byte m come from constant XOR
+// maps of the register instead of 64 chained LFSR steps.
 module rx_descramble #(
   parameter int CHANNEL = 0
 ) (
@@ -10,17 +11,24 @@ module rx_descramble #(
   input  logic        rst_n,
   input  logic        enable,
   input  logic        in_valid,
-  input  logic [23:0] char_class,
-  input  logic [7:0]  sscp,
+  input  logic [7:0]  ucp,
+  input  logic [7:0]  reload,
   input  logic [63:0] in_data,
   input  logic [31:0] in_terc4,
-  output logic [63:0] out_data,
-  output logic [31:0] out_terc4
+  input  logic [15:0] in_ctl,
+  input  logic [7:0]  in_is_ctl,
+  input  logic [7:0]  in_is_2cc,
+  input  logic [7:0]  in_is_133,
+  output logic        valid,
+  output logic [63:0] data,
+  output logic [31:0] terc4,
+  output logic [15:0] ctl,
+  output logic [7:0]  is_ctl,
+  output logic [7:0]  is_vgb,
+  output logic [7:0]  is_igb
 );
 
-  localparam logic [15:0] SEED         = 16'hFFFF - 16'(CHANNEL);
-  localparam logic [2:0]  CLASS_VIDEO  = 3'd5;
-  localparam logic [2:0]  CLASS_ISLAND = 3'd6;
+  localparam logic [15:0] SEED = 16'hFFFF - 16'(CHANNEL);
 
   function automatic logic [15:0] lfsr_step(input logic [15:0] state);
     logic [15:0] result;
@@ -116,10 +124,9 @@ module rx_descramble #(
 
   // Byte position of each character
   // The select is one-hot over the bytes used so far since the register or
-  // the last reload, and moves up one place after every video or island character.
-  logic [7:0] video;
-  logic [7:0] island;
-  logic [7:0] reload;
+  // the last reload, and moves up one place after every character outside
+  // the UCP.
+  logic [7:0] scrambled;
   logic [7:0] char_select [8];
   logic [7:0] char_seeded;
   logic [8:0] final_select;
@@ -131,16 +138,14 @@ module rx_descramble #(
     select = 9'd1;
     seeded = 1'b0;
     for (int k = 0; k < 8; k++) begin
-      video[k] = in_valid && (char_class[3*k +: 3] == CLASS_VIDEO);
-      island[k] = in_valid && (char_class[3*k +: 3] == CLASS_ISLAND);
-      reload[k] = in_valid && sscp[k];
-      if (reload[k]) begin
+      scrambled[k] = in_valid && !ucp[k];
+      if (in_valid && reload[k]) begin
         select = 9'd1;
         seeded = 1'b1;
       end
       char_select[k] = select[7:0];
       char_seeded[k] = seeded;
-      if (video[k] || island[k]) begin
+      if (scrambled[k]) begin
         select = {select[7:0], 1'b0};
       end
     end
@@ -168,26 +173,52 @@ module rx_descramble #(
     end
   end
 
-  // Output register
+  // Descrambled readings
+  // A guard band token is sent inverted when key bit 0 is set, and 0x2CC and
+  // 0x133 are complements, so the bit swaps the two flags. Channel 2 uses
+  // both, 0x2CC for video and 0x133 for islands.
   logic [63:0] data_next;
   logic [31:0] terc4_next;
+  logic [15:0] ctl_next;
+  logic [7:0]  is_vgb_next;
+  logic [7:0]  is_igb_next;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      data_next[8*k +: 8] = in_data[8*k +: 8] ^ ((enable && video[k]) ? key[k] : 8'h00);
-      terc4_next[4*k +: 4] = in_terc4[4*k +: 4] ^ ((enable && island[k]) ? key[k][3:0] : 4'h0);
+      logic [7:0] mask;
+      logic       is_2cc;
+      logic       is_133;
+      mask = (enable && scrambled[k]) ? key[k] : 8'h00;
+      data_next[8*k +: 8] = in_data[8*k +: 8] ^ mask;
+      terc4_next[4*k +: 4] = in_terc4[4*k +: 4] ^ mask[3:0];
+      ctl_next[2*k +: 2] = in_ctl[2*k +: 2] ^ mask[1:0];
+      is_2cc = mask[0] ? in_is_133[k] : in_is_2cc[k];
+      is_133 = mask[0] ? in_is_2cc[k] : in_is_133[k];
+      is_vgb_next[k] = (CHANNEL == 1) ? is_133 : is_2cc;
+      is_igb_next[k] = (CHANNEL != 0) && is_133;
     end
   end
 
+  // Output register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lfsr      <= SEED;
-      out_data  <= '0;
-      out_terc4 <= '0;
+      lfsr   <= SEED;
+      valid  <= 1'b0;
+      data   <= '0;
+      terc4  <= '0;
+      ctl    <= '0;
+      is_ctl <= '0;
+      is_vgb <= '0;
+      is_igb <= '0;
     end else begin
-      lfsr      <= lfsr_next;
-      out_data  <= data_next;
-      out_terc4 <= terc4_next;
+      lfsr   <= lfsr_next;
+      valid  <= in_valid;
+      data   <= data_next;
+      terc4  <= terc4_next;
+      ctl    <= ctl_next;
+      is_ctl <= in_is_ctl;
+      is_vgb <= is_vgb_next;
+      is_igb <= is_igb_next;
     end
   end
 

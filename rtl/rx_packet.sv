@@ -20,9 +20,11 @@ module rx_packet (
   output logic [31:0]  aud_wr_data,
   output logic         aud_wr_en,
   input  logic [8:0]   aud_wr_free,
+  input  logic         aud_wr_open,
   output logic [31:0]  sdp_wr_data,
   output logic         sdp_wr_en,
   input  logic [8:0]   sdp_wr_free,
+  input  logic         sdp_wr_open,
   output logic [15:0]  bch_corrected,
   output logic [15:0]  bch_uncorrectable,
   output logic [15:0]  packets_dropped
@@ -124,9 +126,11 @@ module rx_packet (
   // Audio drain
   // A group is a left and a right word of one subpacket. The fit check
   // counts the words still on their way into the FIFO, so it holds even when
-  // the free count lags the write by a cycle. The drain and write port flops
-  // of both queues are reset with the FIFO write sides (fifo_rst_n), because
-  // the free count can read low while a link reset clears the FIFO.
+  // the free count lags the write by a cycle. After a flush the free count
+  // reads 0 until the FIFO's write side has reopened, so both drains wait for
+  // the open level rather than drop against it. The drain and write port
+  // flops of both queues are reset with the FIFO write sides (fifo_rst_n),
+  // because the free count can read low while a link reset clears the FIFO.
   logic [231:0] audio_head;
   logic [3:0]   audio_remaining;
   logic [3:0]   audio_done;
@@ -150,7 +154,7 @@ module rx_packet (
 
   assign audio_head      = audio_slot[audio_read];
   assign audio_remaining = audio_head[227:224] & ~audio_done;
-  assign audio_busy      = (audio_count != 2'd0) && !flush;
+  assign audio_busy      = (audio_count != 2'd0) && !flush && aud_wr_open;
   assign audio_needed    = 10'd2 + 10'(aud_wr_en) + 10'(aud_wr_en_previous);
   assign audio_fit       = {1'b0, aud_wr_free} >= audio_needed;
 
@@ -267,7 +271,7 @@ module rx_packet (
   logic [9:0]   sdp_needed;
 
   assign sdp_head       = sdp_slot[sdp_read];
-  assign sdp_busy       = (sdp_count != 2'd0) && !flush;
+  assign sdp_busy       = (sdp_count != 2'd0) && !flush && sdp_wr_open;
   assign sdp_needed     = 10'd9 + 10'(sdp_wr_en) + 10'(sdp_wr_en_previous);
   assign sdp_fit        = {1'b0, sdp_wr_free} >= sdp_needed;
   assign sdp_entry_drop = sdp_busy && (sdp_index == 4'd0) && !sdp_fit;

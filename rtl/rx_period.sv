@@ -1,15 +1,13 @@
-// Period classification of the decoded characters, eight per clock. The first
-// stage turns the decoder flags into per-character flags, including the
-// preamble and control runs that carry across words. The second stage resolves
-// the period state across the eight characters as a prefix of per-character
-// transition maps, so only a small mux closes the state loop. A third stage
-// gives hsync and vsync, descrambling the two sync bits of channel 0 inside
-// islands so that they line up with the descramblers' outputs.
+// Period classification of the descrambled characters, eight per clock. The
+// first stage turns the channel flags into per-character flags, including the
+// preamble runs that carry across words. The second stage resolves the period
+// state across the eight characters as a prefix of per-character transition
+// maps, so only a small mux closes the state loop. A third stage gives hsync
+// and vsync.
 module rx_period (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
-  input  logic        scramble_en,
   input  logic        in_valid,
   input  logic [63:0] in_data   [3],
   input  logic [31:0] in_terc4  [3],
@@ -19,13 +17,10 @@ module rx_period (
   input  logic [7:0]  in_is_igb [3],
   output logic        valid,
   output logic [23:0] char_class,
-  output logic [7:0]  sscp,
+  output logic [7:0]  hsync,
+  output logic [7:0]  vsync,
   output logic [63:0] data  [3],
-  output logic [31:0] terc4 [3],
-  output logic        valid_d,
-  output logic [23:0] char_class_d,
-  output logic [7:0]  hsync_d,
-  output logic [7:0]  vsync_d
+  output logic [31:0] terc4 [3]
 );
 
   localparam logic [2:0] CLASS_CONTROL    = 3'd0;
@@ -44,15 +39,19 @@ module rx_period (
   localparam logic [2:0] MODE_ISLAND       = 3'd4;
   localparam logic [2:0] MODE_TRAIL_GUARD  = 3'd5;
 
-  localparam int          RUN_LENGTH = 8;
-  localparam logic [15:0] SEED       = 16'hFFFF;
+  localparam int RUN_LENGTH = 8;
 
   // Per-character flags
+  // An island ends only where channel 0 TERC4 bit 3 is set as well, since the
+  // bit is 0 on the first character of every packet. After descrambling, island
+  // data shows the island guard band on channels 1 and 2 at about one packet
+  // start in 1,000.
   logic [7:0] control;
   logic [7:0] video_pre;
   logic [7:0] island_pre;
   logic [7:0] video_guard;
   logic [7:0] island_guard;
+  logic [7:0] island_end;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
@@ -61,6 +60,7 @@ module rx_period (
       island_pre[k] = control[k] && (in_ctl[1][2*k +: 2] == 2'b01) && (in_ctl[2][2*k +: 2] == 2'b01);
       video_guard[k] = in_is_vgb[0][k] & in_is_vgb[1][k] & in_is_vgb[2][k];
       island_guard[k] = in_is_igb[1][k] & in_is_igb[2][k];
+      island_end[k] = island_guard[k] & in_terc4[0][4*k + 3];
     end
   end
 
@@ -91,18 +91,15 @@ module rx_period (
     return (&flags) ? 4'(RUN_LENGTH) : count;
   endfunction
 
-  logic [3:0] control_run;
   logic [3:0] video_run;
   logic [3:0] island_run;
   logic [4:0] island_phase;
   logic [4:0] island_phase_next;
-  logic [7:0] sscp_next;
   logic [7:0] video_start;
   logic [7:0] island_start;
   logic [7:0] boundary;
   logic [2:0] island_start_char;
 
-  assign sscp_next = ~control & run_end(control, control_run);
   assign video_start = video_guard & run_end(video_pre, video_run);
   assign island_start = island_guard & run_end(island_pre, island_run);
 
@@ -140,16 +137,15 @@ module rx_period (
   logic [7:0]  island_pre_a;
   logic [7:0]  video_guard_a;
   logic [7:0]  island_guard_a;
+  logic [7:0]  island_end_a;
   logic [7:0]  video_start_a;
   logic [7:0]  island_start_a;
   logic [7:0]  boundary_a;
-  logic [7:0]  sscp_a;
   logic [15:0] sync_control_a;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_a        <= 1'b0;
-      control_run    <= '0;
       video_run      <= '0;
       island_run     <= '0;
       island_phase   <= '0;
@@ -158,10 +154,10 @@ module rx_period (
       island_pre_a   <= '0;
       video_guard_a  <= '0;
       island_guard_a <= '0;
+      island_end_a   <= '0;
       video_start_a  <= '0;
       island_start_a <= '0;
       boundary_a     <= '0;
-      sscp_a         <= '0;
       sync_control_a <= '0;
       for (int c = 0; c < 3; c++) begin
         data_a[c]  <= '0;
@@ -169,7 +165,6 @@ module rx_period (
       end
     end else begin
       valid_a        <= in_valid;
-      control_run    <= in_valid ? run_update(control) : 4'd0;
       video_run      <= in_valid ? run_update(video_pre) : 4'd0;
       island_run     <= in_valid ? run_update(island_pre) : 4'd0;
       island_phase   <= island_phase_next;
@@ -178,10 +173,10 @@ module rx_period (
       island_pre_a   <= island_pre;
       video_guard_a  <= video_guard;
       island_guard_a <= island_guard;
+      island_end_a   <= island_end;
       video_start_a  <= in_valid ? video_start : 8'd0;
       island_start_a <= in_valid ? island_start : 8'd0;
       boundary_a     <= boundary;
-      sscp_a         <= in_valid ? sscp_next : 8'd0;
       sync_control_a <= in_ctl[0];
       data_a         <= in_data;
       terc4_a        <= in_terc4;
@@ -218,7 +213,7 @@ module rx_period (
               end
             end
             MODE_ISLAND: begin
-              step[k][s] = (boundary_a[k] && island_guard_a[k]) ? MODE_TRAIL_GUARD : MODE_ISLAND;
+              step[k][s] = (boundary_a[k] && island_end_a[k]) ? MODE_TRAIL_GUARD : MODE_ISLAND;
             end
             default: begin
               step[k][s] = MODE_CONTROL;
@@ -295,7 +290,7 @@ module rx_period (
             end
           end
           MODE_ISLAND: begin
-            kind = (boundary_a[k] && island_guard_a[k]) ? CLASS_GB_ISLAND : CLASS_ISLAND;
+            kind = (boundary_a[k] && island_end_a[k]) ? CLASS_GB_ISLAND : CLASS_ISLAND;
           end
           default: begin
             kind = CLASS_ERROR;
@@ -307,150 +302,32 @@ module rx_period (
   end
 
   // Second stage registers
+  logic        valid_b;
+  logic [23:0] class_b;
+  logic [63:0] data_b         [3];
+  logic [31:0] terc4_b        [3];
   logic [7:0]  control_b;
   logic [15:0] sync_control_b;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mode           <= MODE_CONTROL;
-      valid          <= 1'b0;
-      char_class     <= '0;
-      sscp           <= '0;
+      valid_b        <= 1'b0;
+      class_b        <= '0;
       control_b      <= '0;
       sync_control_b <= '0;
       for (int c = 0; c < 3; c++) begin
-        data[c]  <= '0;
-        terc4[c] <= '0;
+        data_b[c]  <= '0;
+        terc4_b[c] <= '0;
       end
     end else begin
       mode           <= valid_a ? span[3][7][mode] : MODE_CONTROL;
-      valid          <= valid_a;
-      char_class     <= class_next;
-      sscp           <= sscp_a;
+      valid_b        <= valid_a;
+      class_b        <= class_next;
       control_b      <= control_a;
       sync_control_b <= sync_control_a;
-      data           <= data_a;
-      terc4          <= terc4_a;
-    end
-  end
-
-  // Channel 0 sync bits in islands
-  // This repeats the channel 0 descrambler for the two low TERC4 bits only.
-  function automatic logic [15:0] lfsr_step(input logic [15:0] state);
-    logic [15:0] result;
-    result = {state[14:0], 1'b0};
-    if (state[15]) begin
-      result = result ^ 16'h0039;
-    end
-    return result;
-  endfunction
-
-  function automatic logic [8:0][15:0][15:0] state_map();
-    logic [8:0][15:0][15:0] rows;
-    logic [15:0]            column;
-    rows = '0;
-    for (int b = 0; b < 16; b++) begin
-      column = 16'd1 << b;
-      for (int m = 0; m < 9; m++) begin
-        for (int j = 0; j < 16; j++) begin
-          rows[m][j][b] = column[j];
-        end
-        for (int s = 0; s < 8; s++) begin
-          column = lfsr_step(column);
-        end
-      end
-    end
-    return rows;
-  endfunction
-
-  function automatic logic [7:0][1:0][15:0] sync_key_map();
-    logic [7:0][1:0][15:0] rows;
-    logic [15:0]           column;
-    rows = '0;
-    for (int b = 0; b < 16; b++) begin
-      column = 16'd1 << b;
-      for (int n = 0; n < 64; n++) begin
-        if (n % 8 < 2) begin
-          rows[n / 8][n % 8][b] = column[15];
-        end
-        column = lfsr_step(column);
-      end
-    end
-    return rows;
-  endfunction
-
-  function automatic logic [8:0][15:0] seed_states();
-    logic [8:0][15:0] states;
-    logic [15:0]      state;
-    state = SEED;
-    for (int m = 0; m < 9; m++) begin
-      states[m] = state;
-      for (int s = 0; s < 8; s++) begin
-        state = lfsr_step(state);
-      end
-    end
-    return states;
-  endfunction
-
-  function automatic logic [7:0][1:0] seed_sync_keys();
-    logic [7:0][1:0] keys;
-    logic [15:0]     state;
-    state = SEED;
-    for (int n = 0; n < 64; n++) begin
-      if (n % 8 < 2) begin
-        keys[n / 8][n % 8] = state[15];
-      end
-      state = lfsr_step(state);
-    end
-    return keys;
-  endfunction
-
-  localparam logic [8:0][15:0][15:0] STATE_MAP      = state_map();
-  localparam logic [7:0][1:0][15:0]  SYNC_KEY_MAP   = sync_key_map();
-  localparam logic [8:0][15:0]       SEED_STATES    = seed_states();
-  localparam logic [7:0][1:0]        SEED_SYNC_KEYS = seed_sync_keys();
-
-  logic [15:0]     lfsr;
-  logic [15:0]     lfsr_next;
-  logic [8:0][15:0] state_after;
-  logic [7:0][1:0] key_after;
-  logic [1:0]      sync_key [8];
-
-  always_comb begin
-    logic [8:0] select;
-    logic       seeded;
-    for (int m = 0; m < 9; m++) begin
-      for (int j = 0; j < 16; j++) begin
-        state_after[m][j] = ^(STATE_MAP[m][j] & lfsr);
-      end
-    end
-    for (int m = 0; m < 8; m++) begin
-      for (int i = 0; i < 2; i++) begin
-        key_after[m][i] = ^(SYNC_KEY_MAP[m][i] & lfsr);
-      end
-    end
-    select = 9'd1;
-    seeded = 1'b0;
-    for (int k = 0; k < 8; k++) begin
-      if (valid && sscp[k]) begin
-        select = 9'd1;
-        seeded = 1'b1;
-      end
-      sync_key[k] = '0;
-      for (int m = 0; m < 8; m++) begin
-        if (select[m]) begin
-          sync_key[k] = sync_key[k] | (seeded ? SEED_SYNC_KEYS[m] : key_after[m]);
-        end
-      end
-      if (valid && (char_class[3*k +: 3] == CLASS_VIDEO || char_class[3*k +: 3] == CLASS_ISLAND)) begin
-        select = {select[7:0], 1'b0};
-      end
-    end
-    lfsr_next = '0;
-    for (int m = 0; m < 9; m++) begin
-      if (select[m]) begin
-        lfsr_next = lfsr_next | (seeded ? SEED_STATES[m] : state_after[m]);
-      end
+      data_b         <= data_a;
+      terc4_b        <= terc4_a;
     end
   end
 
@@ -465,16 +342,11 @@ module rx_period (
     held = sync_last;
     for (int k = 0; k < 8; k++) begin
       logic [2:0] kind;
-      logic [1:0] island_bits;
-      kind = char_class[3*k +: 3];
-      island_bits = terc4[0][4*k +: 2];
-      if (scramble_en && kind == CLASS_ISLAND) begin
-        island_bits = island_bits ^ sync_key[k];
-      end
-      if (valid && control_b[k]) begin
+      kind = class_b[3*k +: 3];
+      if (valid_b && control_b[k]) begin
         held = sync_control_b[2*k +: 2];
-      end else if (valid && (kind == CLASS_ISLAND || kind == CLASS_GB_ISLAND)) begin
-        held = island_bits;
+      end else if (valid_b && (kind == CLASS_ISLAND || kind == CLASS_GB_ISLAND)) begin
+        held = terc4_b[0][4*k +: 2];
       end
       sync_value[k] = held;
     end
@@ -483,20 +355,24 @@ module rx_period (
   // Third stage registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lfsr         <= SEED;
-      sync_last    <= '0;
-      valid_d      <= 1'b0;
-      char_class_d <= '0;
-      hsync_d      <= '0;
-      vsync_d      <= '0;
+      sync_last  <= '0;
+      valid      <= 1'b0;
+      char_class <= '0;
+      hsync      <= '0;
+      vsync      <= '0;
+      for (int c = 0; c < 3; c++) begin
+        data[c]  <= '0;
+        terc4[c] <= '0;
+      end
     end else begin
-      lfsr         <= lfsr_next;
-      sync_last    <= sync_value[7];
-      valid_d      <= valid;
-      char_class_d <= char_class;
+      sync_last  <= sync_value[7];
+      valid      <= valid_b;
+      char_class <= class_b;
+      data       <= data_b;
+      terc4      <= terc4_b;
       for (int k = 0; k < 8; k++) begin
-        hsync_d[k] <= sync_value[k][0];
-        vsync_d[k] <= sync_value[k][1];
+        hsync[k] <= sync_value[k][0];
+        vsync[k] <= sync_value[k][1];
       end
     end
   end

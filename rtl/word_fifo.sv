@@ -2,6 +2,8 @@
 // Pointers cross as Gray codes through two-flop synchronizers and are
 // published one edge after the SRAM access they cover. The writer checks
 // wr_free before it starts a packet, and a write to a full FIFO is dropped.
+// wr_open is low while the write side is closed by a clear and its restart,
+// so the writer can wait there instead of taking the FIFO for full.
 module word_fifo (
   input  logic        wr_clk,
   input  logic        wr_rst_n,
@@ -9,6 +11,7 @@ module word_fifo (
   input  logic [31:0] wr_data,
   input  logic        wr_en,
   output logic [8:0]  wr_free,
+  output logic        wr_open,
 
   input  logic        rd_clk,
   input  logic        rd_rst_n,
@@ -86,8 +89,9 @@ module word_fifo (
   end
 
   assign words_used = wr_ptr - rd_ptr_at_writer;
-  assign wr_free    = (writing & ~wr_clear) ? 9'd256 - words_used : 9'd0;
-  assign accept     = wr_en & writing & ~wr_clear & ~words_used[8];
+  assign wr_open    = writing & ~wr_clear;
+  assign wr_free    = wr_open ? 9'd256 - words_used : 9'd0;
+  assign accept     = wr_en & wr_open & ~words_used[8];
 
   // Pointer
   // A write is published one edge after the SRAM write. A clear reaches the

@@ -10,6 +10,7 @@ module h2dp_tb;
   int    sweep_count;
   bit    random_start;
   real   rx_forced_ns;
+  real   watchdog_us;
 
   // Ports
   logic        clk_link;
@@ -91,7 +92,11 @@ module h2dp_tb;
                                         10'h28E, 10'h271, 10'h163, 10'h2C3};
   localparam logic [9:0] VIDEO_GUARD [3] = '{10'h2CC, 10'h133, 10'h2CC};
   localparam logic [9:0] ISLAND_GUARD = 10'h133;
+
+  // HDMI scrambler seeds of channels 0 to 2 and length of the unscrambled control
+  // period (HDMI Specification 2.0b, section 6.1.2)
   localparam logic [15:0] HDMI_SEED [3] = '{16'hFFFF, 16'hFFFE, 16'hFFFD};
+  localparam int UCP_LENGTH = 8;
 
   localparam logic [5:0] CODE_5B6B [32] = '{
     6'h39, 6'h2e, 6'h2d, 6'h23, 6'h2b, 6'h25, 6'h26, 6'h07, 6'h27, 6'h29, 6'h2a, 6'h0b,
@@ -219,6 +224,7 @@ module h2dp_tb;
     return q;
   endfunction
 
+  // x^16 + x^5 + x^4 + x^3 + 1, first output bit in bit 0, for HDMI (section 6.1.2) and DP
   function automatic logic [7:0] next_byte(inout logic [15:0] lfsr);
     logic [7:0] out;
     logic bit_out;
@@ -605,7 +611,8 @@ module h2dp_tb;
   bit       src_scramble;
   int       tmds_count [3];
   logic [15:0] src_lfsr [3];
-  int       control_run;
+  logic [7:0]  src_key [3];
+  int       ucp_lengthened;
   longint   chars_sent;
 
   packet_t  packet_queue [$];
@@ -634,6 +641,7 @@ module h2dp_tb;
   int       audio_accumulator;
   int       audio_sample;
   bit       full_audio_packets;
+  int       line_packets;
   bit       send_gcp;
   bit       avmute_set;
   int       audio_packets_sent;
@@ -789,13 +797,33 @@ module h2dp_tb;
   endtask
 
   // Array elements are copied around next_byte and tmds_encode, not passed as inout
-  function automatic logic [7:0] source_key(input int channel);
+  function automatic void source_keys();
     logic [15:0] state;
-    logic [7:0] key;
-    state = src_lfsr[channel];
-    key = next_byte(state);
-    src_lfsr[channel] = state;
-    return key;
+    for (int c = 0; c < 3; c++) begin
+      state = src_lfsr[c];
+      src_key[c] = next_byte(state);
+      src_lfsr[c] = state;
+    end
+  endfunction
+
+  function automatic logic [9:0] scrambled_control(input int channel, input logic [1:0] value);
+    return CONTROL_TOKEN[value ^ src_key[channel][1:0]];
+  endfunction
+
+  function automatic logic [9:0] scrambled_terc4(input int channel, input logic [3:0] value);
+    return TERC4[value ^ src_key[channel][3:0]];
+  endfunction
+
+  // 0x2CC and 0x133 are complements, so an inverted guard band token is the other one
+  function automatic logic [9:0] scrambled_guard(input int channel, input logic [9:0] token);
+    return src_key[channel][0] ? ~token : token;
+  endfunction
+
+  // The last character of every channel is the same as the first of the UCP
+  function automatic bit matches_ucp(input logic vs, input logic hs);
+    if (chars_sent == 0) return 1'b0;
+    return ring[0][(ring_write[0] - 1) % RING] == CONTROL_TOKEN[{vs, hs}]
+           && ring[1][(ring_write[1] - 1) % RING] == CONTROL_TOKEN[0] && ring[2][(ring_write[2] - 1) % RING] == CONTROL_TOKEN[0];
   endfunction
 
   function automatic logic [9:0] source_tmds(input int channel, input logic [7:0] data);
@@ -826,9 +854,7 @@ module h2dp_tb;
     logic [3:0] t0;
     logic [3:0] t1;
     logic [3:0] t2;
-    logic [7:0] key;
     logic [23:0] pixel;
-    logic [7:0] component [3];
     line_t entry;
 
     if (src_line == 0) start_frame();
@@ -849,6 +875,16 @@ module h2dp_tb;
       if (k > 4) k = 4;
       queue_audio(k, '0, '0, 1'b1);
       audio_accumulator -= 100 * k;
+    end
+
+    // Packets topped up for every line: one-sample audio, and an InfoFrame in
+    // about one of ten but never two in a row, which the staging always takes
+    while (packet_queue.size() < line_packets) begin
+      if (random_below(10) == 0 && (packet_queue.size() == 0 || packet_queue[$].header[7:0] != 8'h82)) begin
+        queue_infoframe(8'h82, 8'h02, 13, '0, '0, 1'b1);
+      end else begin
+        queue_audio(1, '0, '0, 1'b1);
+      end
     end
 
     // Island in the blanking ahead of the video preamble
@@ -873,21 +909,32 @@ module h2dp_tb;
     end
     island_end = island_start + 12 + 32 * island_packets;
     if (island_acrs > 0) island_acr_count = island_acrs;
+    if (!src_scramble) src_key = '{8'd0, 8'd0, 8'd0};
 
     for (x = 0; x < f.htotal; x++) begin
       hs = logic'(x < f.hsw) ^ logic'(f.hsp);
+
+      // UCP at the vsync leading edge, the seeds for the character after it. Islands
+      // start at character 16 or later, so nothing else is placed here.
+      if (src_scramble && src_line == 0 && x < UCP_LENGTH) begin
+        if (x == 0 && matches_ucp(vs, hs)) ucp_lengthened++;
+        put_chars(CONTROL_TOKEN[{vs, hs}], CONTROL_TOKEN[0], CONTROL_TOKEN[0]);
+        tmds_count = '{0, 0, 0};
+        if (x == UCP_LENGTH - 1) src_lfsr = HDMI_SEED;
+        continue;
+      end
+      if (src_scramble) source_keys();
+
+      // Data island
       if (island_packets > 0 && x >= island_start && x < island_end) begin
         k = x - island_start;
         if (k < 8) begin
-          put_chars(CONTROL_TOKEN[{vs, hs}], CONTROL_TOKEN[1], CONTROL_TOKEN[1]);
-          control_run++;
+          put_chars(scrambled_control(0, {vs, hs}), scrambled_control(1, 2'b01), scrambled_control(2, 2'b01));
           tmds_count = '{0, 0, 0};
           continue;
         end
-        if (control_run >= 8) src_lfsr = HDMI_SEED;
-        control_run = 0;
         if (k < 10 || k >= island_end - island_start - 2) begin
-          put_chars(TERC4[{2'b11, vs, hs}], ISLAND_GUARD, ISLAND_GUARD);
+          put_chars(scrambled_terc4(0, {2'b11, vs, hs}), scrambled_guard(1, ISLAND_GUARD), scrambled_guard(2, ISLAND_GUARD));
           continue;
         end
         j = (k - 10) % 32;
@@ -896,42 +943,28 @@ module h2dp_tb;
           t1[n] = sub_bits[(k - 10) / 32][n][2*j];
           t2[n] = sub_bits[(k - 10) / 32][n][2*j + 1];
         end
-        if (src_scramble) begin
-          key = source_key(0);
-          t0 ^= key[3:0];
-          key = source_key(1);
-          t1 ^= key[3:0];
-          key = source_key(2);
-          t2 ^= key[3:0];
-        end
-        put_chars(TERC4[t0], TERC4[t1], TERC4[t2]);
+        put_chars(scrambled_terc4(0, t0), scrambled_terc4(1, t1), scrambled_terc4(2, t2));
         continue;
       end
+
+      // Video preamble, guard band and pixels
       if (active && x >= f.hstart - 10 && x < f.hstart - 2) begin
-        put_chars(CONTROL_TOKEN[{vs, hs}], CONTROL_TOKEN[1], CONTROL_TOKEN[0]);
-        control_run++;
+        put_chars(scrambled_control(0, {vs, hs}), scrambled_control(1, 2'b01), scrambled_control(2, 2'b00));
         tmds_count = '{0, 0, 0};
         continue;
       end
-      if (active && x >= f.hstart - 2 && x < f.hstart + f.hactive) begin
-        if (control_run >= 8) src_lfsr = HDMI_SEED;
-        control_run = 0;
-        if (x < f.hstart) begin
-          put_chars(VIDEO_GUARD[0], VIDEO_GUARD[1], VIDEO_GUARD[2]);
-          continue;
-        end
-        pixel = pixel_value(src_pattern, src_frame, active_line, x - f.hstart);
-        component[0] = pixel[7:0];
-        component[1] = pixel[15:8];
-        component[2] = pixel[23:16];
-        for (int c = 0; c < 3; c++) begin
-          if (src_scramble) component[c] ^= source_key(c);
-        end
-        put_chars(source_tmds(0, component[0]), source_tmds(1, component[1]), source_tmds(2, component[2]));
+      if (active && x >= f.hstart - 2 && x < f.hstart) begin
+        put_chars(scrambled_guard(0, VIDEO_GUARD[0]), scrambled_guard(1, VIDEO_GUARD[1]), scrambled_guard(2, VIDEO_GUARD[2]));
         continue;
       end
-      put_chars(CONTROL_TOKEN[{vs, hs}], CONTROL_TOKEN[0], CONTROL_TOKEN[0]);
-      control_run++;
+      if (active && x >= f.hstart && x < f.hstart + f.hactive) begin
+        pixel = pixel_value(src_pattern, src_frame, active_line, x - f.hstart);
+        put_chars(source_tmds(0, pixel[7:0] ^ src_key[0]), source_tmds(1, pixel[15:8] ^ src_key[1]),
+                  source_tmds(2, pixel[23:16] ^ src_key[2]));
+        continue;
+      end
+
+      put_chars(scrambled_control(0, {vs, hs}), scrambled_control(1, 2'b00), scrambled_control(2, 2'b00));
       tmds_count = '{0, 0, 0};
     end
 
@@ -3015,7 +3048,74 @@ module h2dp_tb;
     expect_register(REG_PACKETS_DROPPED, 32'hFFFF_FFFF, dropped + 32'(drops),
                     $sformatf("PACKETS_DROPPED after %0d drops in the staging rows", drops));
     if (island_shift < 16) fail("too few islands for every character offset");
+    flushes_in_islands();
     finish_run();
+  endtask
+
+  // Software flushes at random points of a load of 18 packets in the island of
+  // every line. A packet that arrives just after a flush must wait for the FIFO
+  // to reopen and must not be counted in PACKETS_DROPPED.
+  task automatic flushes_in_islands();
+    int f;
+    int gap;
+    int read_delay;
+    int audio_before;
+    int infoframes_before;
+    longint written;
+    longint idle_before;
+    logic [31:0] dropped;
+    logic [31:0] flushes;
+
+    av_content(0);
+    maud_pair_interim = -1;
+    f = add_line_format(1920, 88, 44, 700);
+
+    // Both resets go low before the source changes format, so that no MSA of
+    // the old format reaches the checker of the new one
+    rst_link_n = 1'b0;
+    rst_rx_n = 1'b0;
+    bring_up(f, 1'b1, 1);
+
+    // The load starts once video runs, because the link sends audio only then
+    send_infoframes = 1'b0;
+    audio_per_line_x100 = 0;
+    island_limit = 18;
+    line_packets = 18;
+    wait_frames(1, 4);
+    expect_register(REG_PACKETS_DROPPED, 32'hFFFF_FFFF, 32'd0, "PACKETS_DROPPED with 18 packets an island");
+
+    // Each gap is at most 3,200 link clocks (about 6 islands of 36 words), so the
+    // audio FIFO never fills while video waits for its frame start
+    cfg_read(REG_FLUSHES, flushes);
+    idle_before = vbid_nvs_count;
+    begin_disruption();
+    written = link_cycle;
+    gap = 300 + random_below(2901);
+    for (int i = 0; i < 30; i++) begin
+      while (link_cycle < written + gap) @(posedge clk_link);
+      read_delay = 100 + random_below(401);
+      gap = (read_delay + 100 > 300) ? read_delay + 100 : 300;
+      gap += random_below(3201 - gap);
+      written = link_cycle;
+      set_control(control_value | 32'h20);
+      while (link_cycle < written + read_delay) @(posedge clk_link);
+      cfg_read(REG_PACKETS_DROPPED, dropped);
+      if (dropped != 32'd0) begin
+        fail($sformatf("PACKETS_DROPPED %0d link clocks after flush %0d of 30 in islands of 18 packets: register 0x15 is 0x%08x",
+                       read_delay, i + 1, dropped));
+      end
+    end
+
+    // Normal content again before the audio FIFO can fill
+    line_packets = 0;
+    island_limit = 10;
+    av_content(0);
+    expect_register(REG_FLUSHES, 32'hFFFF, flushes + 30, "FLUSHES after 30 flushes in islands");
+    audio_before = audio_sdps;
+    infoframes_before = infoframe_sdps;
+    expect_recovery("flushes in islands", idle_before);
+    if (audio_sdps == audio_before || infoframe_sdps == infoframes_before) fail("no audio or InfoFrame SDP after the flushes in islands");
+    expect_register(REG_PACKETS_DROPPED, 32'hFFFF_FFFF, 32'd0, "PACKETS_DROPPED after the flushes in islands");
   endtask
 
   task automatic switch_format(input int f, input int pair, input string what);
@@ -3176,8 +3276,101 @@ module h2dp_tb;
     expect_register(REG_STATUS, 32'h20, 32'h0, "STATUS.RX_STOPPED once clk_rx runs");
   endtask
 
-  // N 6,144 with CTS 594,000, then with CTS 1,000. MAUD is read with the MVID
-  // before it, and each Maud must fit that Mvid or the one read before.
+  // CTS dithering between 594,000 and 594,001, as from a source whose audio
+  // clock is not locked to its video clock, at 4K60 with N 6,144. MVID, MAUD
+  // and ACR_CTS are read once per window for 96 windows, about 1,000 link
+  // clocks after the window ends. After every eleventh read (0.67 ms) the
+  // source sends one ACR packet with the other CTS, and half a window later
+  // the Maud of that packet is read as well, so that the mean takes in every
+  // result exactly once. With the remainder carried the sum of the results is
+  // then exact to within one count, 0.0096 on the mean of 104. Dropping it at
+  // each change of CTS loses about half a count per change, 0.04 on the mean,
+  // so the bound is 0.02.
+  task automatic maud_dither();
+    localparam int WINDOWS = 96;
+    localparam int WINDOW_CLOCKS = 8192;
+    localparam int ACR_WINDOWS = 11;
+    localparam real MEAN_BOUND = 0.02;
+    int pair;
+    int status;
+    int reads;
+    int acr_count;
+    int expected_cts;
+    bit acr_window;
+    longint start;
+    real maud_sum;
+    real exact_sum;
+    real maud_mean;
+    real exact_mean;
+    logic [31:0] first [$];
+    logic [31:0] none [$];
+    logic [31:0] data [$];
+    pair = pair_count;
+    pairs[pair] = '{FMT_UHD60, 6144, 594001, 0, 0};
+    pair_count++;
+    send_acr = 1'b0;
+    maud_exact = 1'b1;
+    none = {};
+
+    // The 96 windows take 5.8 ms, more than a whole run is otherwise given
+    watchdog_us += 6000.0;
+
+    // Window phase: MVID or MAUD moves within 67 link clocks of a window end
+    start = link_cycle;
+    cfg_packet(2, int'(REG_MVID), 2, none, status, first);
+    data = first;
+    while (data[0] == first[0] && data[1] == first[1]) begin
+      wait_link(100);
+      cfg_packet(2, int'(REG_MVID), 2, none, status, data);
+      if (link_cycle > start + 16 * WINDOW_CLOCKS) fail("MVID and MAUD did not change for 16 windows at 4K60");
+    end
+    start = link_cycle + 900;
+
+    // One read per window and one after each ACR packet
+    reads = 0;
+    acr_count = 0;
+    expected_cts = pairs[0].cts;
+    maud_sum = 0.0;
+    exact_sum = 0.0;
+    for (int window = 0; window < WINDOWS; window++) begin
+      acr_window = (window + 1) % ACR_WINDOWS == 0;
+      for (int part = 0; part < (acr_window ? 2 : 1); part++) begin
+        while (link_cycle < start + longint'(window) * WINDOW_CLOCKS + part * WINDOW_CLOCKS / 2) @(posedge clk_link);
+        cfg_packet(2, int'(REG_MVID), 4, none, status, data);
+        if (status != STATUS_OK) fail($sformatf("read of MVID to ACR_CTS gave status %0d", status));
+        if (data[3][19:0] != 20'(expected_cts)) begin
+          fail($sformatf("ACR_CTS %0d in window %0d, expected %0d", data[3][19:0], window, expected_cts));
+        end
+        if (!maud_exact_for(int'(data[1]), acr_pair, int'(data[0]), 0)) begin
+          fail($sformatf("MAUD %0d is not 4 x N x MVID %0d / CTS %0d rounded", data[1], data[0], expected_cts));
+        end
+        maud_sum += real'(data[1]);
+        exact_sum += 4.0 * real'(pairs[0].n) * real'(data[0]) / real'(data[3][19:0]);
+        reads++;
+        if (acr_window && part == 0) begin
+          acr_pair = (acr_pair == 0) ? pair : 0;
+          queue_acr(pairs[acr_pair].n, pairs[acr_pair].cts, 1'b1);
+          expected_cts = pairs[acr_pair].cts;
+          acr_count++;
+        end
+      end
+    end
+
+    maud_mean = maud_sum / real'(reads);
+    exact_mean = exact_sum / real'(reads);
+    if (maud_mean > exact_mean + MEAN_BOUND || maud_mean < exact_mean - MEAN_BOUND) begin
+      fail($sformatf("mean MAUD %0.4f over %0d windows with CTS dithering, expected %0.4f within %0.2f", maud_mean, WINDOWS,
+                     exact_mean, MEAN_BOUND));
+    end
+    note($sformatf("CTS dithering, %0d ACR packets: mean MAUD %0.4f against %0.4f from %0d reads", acr_count, maud_mean,
+                   exact_mean, reads));
+    acr_pair = 0;
+    send_acr = 1'b1;
+  endtask
+
+  // N 6,144 with a dithering CTS, then with CTS 594,000 and 1,000. After the
+  // change MAUD is read with the MVID before it, and each Maud must fit that
+  // Mvid or the one read before.
   task automatic run_maud_cts();
     int pair;
     int old_pair;
@@ -3190,7 +3383,7 @@ module h2dp_tb;
     logic [31:0] data [$];
     av_content(0);
     bring_up(FMT_UHD60, 1'b1, 1);
-    wait_frames(3, 4);
+    maud_dither();
 
     pair = pair_count;
     pairs[pair] = '{FMT_UHD60, 6144, 1000, 0, 0};
@@ -3444,17 +3637,47 @@ module h2dp_tb;
   endtask
 
   task automatic run_scramble();
+    int f;
+    int timestamps_before;
+    int audio_before;
+    int infoframes_before;
     av_content(0);
-    bring_up(FMT_UHD60N, 1'b0, 1);
 
-    // HDMI scrambling on, DP scrambling off
+    // 4K60 with negative sync polarity and a front porch of 130 (Htotal 4,354). The
+    // character before each UCP takes key byte 60,947 from the seeds, whose bits 1:0
+    // are 11 on channel 0 and 00 on channels 1 and 2, so it matches the UCP and the
+    // receiver must take the last 8 characters of a run of 9.
+    f = format_count;
+    formats[f] = formats[FMT_UHD60N];
+    formats[f].htotal = 4354;
+    format_count++;
+    bring_up(f, 1'b0, 1);
+
+    // HDMI scrambling from the next source line, in mid-field, from any LFSR state, and DP
+    // scrambling off. The receiver cannot be in step before the first UCP, so the time up
+    // to the first whole frame after it is a disruption, as after a reset.
     begin_disruption();
     rst_rx_n = 1'b0;
     set_control(32'h0000_1019);
+    for (int c = 0; c < 3; c++) src_lfsr[c] = 16'(random32()) | 16'h1;
     src_scramble = 1'b1;
     wait_rx(4);
     rst_rx_n = 1'b1;
-    expect_recovery("HDMI scrambled, DP not scrambled", 0);
+
+    // Video, audio and InfoFrames through the descramblers for a whole frame
+    wait_frames(1, 10);
+    end_disruption();
+    timestamps_before = timestamps;
+    audio_before = audio_sdps;
+    infoframes_before = infoframe_sdps;
+    wait_frames(1, 4);
+    if (timestamps == timestamps_before || audio_sdps == audio_before || infoframe_sdps == infoframes_before) begin
+      fail($sformatf("HDMI scrambled: %0d timestamp, %0d audio and %0d InfoFrame SDPs in a frame", timestamps - timestamps_before,
+                     audio_sdps - audio_before, infoframe_sdps - infoframes_before));
+    end
+    if (ucp_lengthened == 0) fail("no UCP followed a matching scrambled character");
+    note($sformatf("HDMI scrambled, DP not scrambled: video back, %0d frames checked, %0d UCPs with a match in front",
+                   frames_done, ucp_lengthened));
     finish_run();
   endtask
 
@@ -3472,7 +3695,8 @@ module h2dp_tb;
     src_scramble = 1'b0;
     tmds_count = '{0, 0, 0};
     src_lfsr = HDMI_SEED;
-    control_run = 0;
+    src_key = '{8'd0, 8'd0, 8'd0};
+    ucp_lengthened = 0;
     chars_sent = 0;
     acr_pending_index = 0;
     acr_pending_n = 0;
@@ -3490,6 +3714,7 @@ module h2dp_tb;
     audio_accumulator = 0;
     audio_sample = 0;
     full_audio_packets = 1'b0;
+    line_packets = 0;
     send_gcp = 1'b0;
     avmute_set = 1'b0;
     audio_packets_sent = 0;
@@ -3678,12 +3903,11 @@ module h2dp_tb;
     endcase
   end
 
-  // Watchdog
+  // Watchdog, which a long step extends by raising watchdog_us
   initial begin
-    real limit_us;
-    if (!$value$plusargs("watchdog_us=%f", limit_us)) limit_us = 5000.0;
-    #(limit_us * 1000.0);
-    fail($sformatf("watchdog after %0.0f us", limit_us));
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 5000.0;
+    while ($realtime < watchdog_us * 1000.0) #(watchdog_us * 1000.0 - $realtime);
+    fail($sformatf("watchdog after %0.0f us", watchdog_us));
   end
 
 endmodule

@@ -37,7 +37,8 @@ which saturates at 0xFFFF and is cleared only by reset. In ``word_fifo`` the
 writer is expected to check ``wr_free`` first. ``wr_free`` counts the writes
 accepted at earlier edges, so a write in the same cycle is not yet
 subtracted. It reads 0 while ``wr_clear`` is high and until the FIFO writes
-again after a clear.
+again after a clear. ``wr_open`` is low for that time and high otherwise, so
+the writer can tell a FIFO that is closed from one that is full.
 
 Read side
 ---------
@@ -129,7 +130,9 @@ until its synchronized copies of the write pointers read zero. After
 pointers to read zero, and ``video_fifo`` also waits for the next word with
 ``wr_frame_start``. Words and blank entries before it are dropped without
 being counted. ``word_fifo`` restarts as soon as the read pointer has
-arrived.
+arrived and raises ``wr_open``. With the timing below, ``word_fifo`` raises
+``wr_open`` at the fourth ``clk_rx`` edge after ``wr_clear`` falls, and
+``video_fifo`` can take a frame start at that same edge.
 
 A copy can still show a pointer from before the clear for a few edges, and a
 stale zero is the dangerous case. If the reader had just moved off 0 before
@@ -192,7 +195,7 @@ Port               Dir   Width  Meaning
 
 ``word_fifo`` has the same clocks, resets, clears, ``rd_en``, ``rd_data``
 (32 bits), ``rd_valid`` and ``rd_count``, with ``wr_en``, ``wr_data``
-(32 bits) and ``wr_free`` (9 bits) on the write side.
+(32 bits), ``wr_free`` (9 bits) and ``wr_open`` (1 bit) on the write side.
 
 Size
 ----

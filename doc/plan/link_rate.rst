@@ -124,11 +124,20 @@ a computation starts.
 The product 4 x N x Mvid plus the remainder of the previous result is formed
 by a 19-step shift-and-add multiplier over the 19 bits of Mvid (the
 remainder is preloaded so that the shifts bring it down to bit 0), and a 42-step restoring divider divides it by
-CTS. The new remainder is carried into the next computation with the same CTS,
-so the average of the Maud values is exact. A new CTS drops it, because it is a
-fraction of the old CTS (carried from CTS 594,000 into CTS 1,000 it could add
-up to 594 to the quotient). A zero CTS gives Maud 0 and clears the remainder. A
-quotient wider than 24 bits saturates to 0xFFFFFF.
+CTS. The new remainder is carried into the next computation whenever it is
+smaller than the CTS of that computation, so the average of the Maud values is
+exact. The remainder is a fraction of the CTS it came from, and below the next
+CTS it adds less than one count to the quotient, so the first Maud after a
+change of CTS is still the floor or the ceiling of 4 x N x Mvid / CTS. A
+source whose audio clock is not locked to its video clock sends a CTS that
+dithers between neighbouring values (594,000 and 594,001), and the remainder
+is then kept at every change. A remainder at or above the new CTS is dropped,
+because carried from CTS 594,000 into CTS 1,000 it could add up to 594 to the
+quotient. We compare rather than rescale the remainder to the new CTS, which
+would take a second division. The carried fraction is then scaled by the ratio
+of the two CTS values, an error below 2 ppm of one count for neighbouring values.
+A zero CTS gives Maud 0 and clears the remainder. A quotient wider than 24 bits
+saturates to 0xFFFFFF.
 
 Ports
 -----

@@ -4,7 +4,9 @@ rx_decode
 Each channel has its own decoder, which turns the 8 characters of a deskewed word
 into every reading that the period logic may need. The decoder does not know which
 period a character belongs to, so all readings are given for every character.
-CHANNEL (0, 1 or 2) selects the guard band codes.
+The decoders of the three channels are the same. Guard band tokens are flagged
+by their code, because a scrambled guard band can arrive inverted, and the
+descrambler forms the guard band flags of its channel.
 
 Ports
 -----
@@ -21,8 +23,8 @@ data      64    out TMDS video decode, character k at [8k+7:8k]
 terc4     32    out TERC4 decode, character k at [4k+3:4k], 0 for any other code
 ctl       16    out control token value {C1, C0}, character k at [2k+1:2k]
 is_ctl    8     out character is one of the four control tokens
-is_vgb    8     out video guard band of this channel (0x2CC on 0 and 2, 0x133 on 1)
-is_igb    8     out island guard band 0x133 (channels 1 and 2, always 0 on channel 0)
+is_2cc    8     out code is 0x2CC
+is_133    8     out code is 0x133
 ========= ===== === ================================================================
 
 Operation
@@ -35,6 +37,5 @@ a value for control and TERC4 characters too. ctl is 0 when the code is not a
 control token. The registers load every cycle and have no clock gate, because the
 unit has no test_mode input.
 
-Note that 0x2CC is both the video guard band of channels 0 and 2 and the TERC4
-code of 8, so on those channels is_vgb and terc4 = 8 are set together. The period
-logic decides which one applies.
+Note that 0x2CC is both a guard band token and the TERC4 code of 8, so is_2cc and
+terc4 = 8 are set together. The period logic decides which one applies.

@@ -101,7 +101,7 @@ out is 2 cycles after the aligner word for the latest channel. An earlier channe
 is delayed by its d characters on top of that. valid rises in the same cycle as
 the first outputs after the confirm step. lost is high in the cycle before valid
 falls, as a lock_lost pulse of an aligner is, so the stream valid of rx_period
-falls 5 edges after either pulse.
+falls 6 edges after either pulse.
 
 Notes
 -----

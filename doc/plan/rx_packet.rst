@@ -34,9 +34,11 @@ Port                  Dir   Width  Meaning
 ``aud_wr_data``       out   32     audio FIFO word
 ``aud_wr_en``         out   1      audio FIFO write
 ``aud_wr_free``       in    9      audio FIFO words free
+``aud_wr_open``       in    1      audio FIFO write side open
 ``sdp_wr_data``       out   32     SDP FIFO word
 ``sdp_wr_en``         out   1      SDP FIFO write
 ``sdp_wr_free``       in    9      SDP FIFO words free
+``sdp_wr_open``       in    1      SDP FIFO write side open
 ``bch_corrected``     out   16     packets with a corrected error
 ``bch_uncorrectable`` out   16     uncorrectable packets
 ``packets_dropped``   out   16     packets lost for lack of room
@@ -115,10 +117,23 @@ While ``flush`` is high, the slots are emptied, the drain stops, no word is
 written and arriving packets are ignored without being counted. The write
 enables are masked by ``flush`` after their flops, so a word decided in the
 cycle before the flush never reaches the FIFO. A group or entry cut by the
-flush is lost with the rest of the FIFO, which the same signal clears. After
-``flush`` falls the unit starts again with an empty staging buffer, so the
-next word written is the first word of a group or entry. ``acr`` and
-``avmute`` keep working during a flush.
+flush is lost with the rest of the FIFO, which the same signal clears.
+``acr`` and ``avmute`` keep working during a flush.
+
+Once ``flush`` is low, packets go into the slots again at once. The FIFO
+reopens its write side only at the fourth clock edge after ``flush`` falls,
+and its free count reads 0 until then (see the FIFOs between the domains).
+Each drain therefore waits for ``aud_wr_open`` or ``sdp_wr_open`` before it
+tests the fit, so a packet that arrives just after a flush is written and not
+dropped as at a full FIFO. The staging buffer starts empty, so the first word
+written is the first word of a group or entry.
+
+A packet that arrives while a drain waits is held in its slot, and one that
+finds all three slots taken is dropped and counted as usual. At one packet
+every 4 clocks, at most one arrives during the wait. Four InfoFrames in a row
+still fit, as they do without a flush. A row of full audio packets whose first
+packet comes in the first three cycles after ``flush`` falls fits only 4
+packets, and the fifth is dropped and counted.
 
 Counters
 ~~~~~~~~

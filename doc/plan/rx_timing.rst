@@ -28,7 +28,7 @@ Port             Dir   Width  Meaning
 ``clk``          in    1      ``clk_rx``
 ``rst_n``        in    1      asynchronous reset, active low
 ``test_mode``    in    1      clock gate test enable
-``in_valid``     in    1      stream valid (``valid_d`` of ``rx_period``)
+``in_valid``     in    1      stream valid (``valid`` of ``rx_period``)
 ``char_class``   in    24     class of character k at [3k+2:3k]
 ``hsync``        in    8      hsync of character k at bit k
 ``vsync``        in    8      vsync of character k at bit k

@@ -1,4 +1,4 @@
-// link_rate of commit 7d49671 with the decoded window end, given the same reset hold of the watchdog and window, the same stopped-clock flop and the same remainder drop on a new CTS as link_rate, renamed link_rate_old as the reference of the equivalence proof
+// link_rate of commit 7d49671 with the decoded window end, given the same reset hold of the watchdog and window, the same stopped-clock flop and the same rule for carrying the remainder into the next CTS as link_rate, renamed link_rate_old as the reference of the equivalence proof
 // Stream rate measurement for the link. We sample the synchronized clk_rx
 // cycle counter every 8,192 link clocks, and every finished window gives
 // Mvid = 8 x (rx cycles in the window) against the fixed Nvid of 32,768.
@@ -7,7 +7,7 @@
 // The fill accumulator hands the packer 52 or 53 (at 4K60) valid symbols per
 // TU so that the average is exact, and a serial multiply and divide turns N,
 // CTS and Mvid into Maud, carrying the remainder from one result to the next
-// while CTS stays the same.
+// whenever it is below the CTS of the next.
 module link_rate_old (
   input  logic        clk,
   input  logic        rst_n,
@@ -451,7 +451,6 @@ module link_rate_old (
   // remainder is loaded at bit 19, where the 19 right shifts of the
   // multiply bring it down to bit 0.
   logic        cts_zero;
-  logic        cts_changed;
   logic [19:0] remainder_carried;
   logic        divider_multiply;
   logic [5:0]  divider_step;
@@ -471,7 +470,6 @@ module link_rate_old (
   logic        maud_clk;
 
   assign cts_zero     = (acr[19:0] == 20'd0);
-  assign cts_changed  = (acr[19:0] != divider_cts);
   assign divider_last = divider_multiply ? (divider_step == 6'(MULTIPLY_STEPS - 1))
                                          : (divider_step == 6'(DIVIDE_STEPS - 1));
 
@@ -519,9 +517,11 @@ module link_rate_old (
   assign partial_sum = {1'b0, product[41:19]} + (product[0] ? {2'd0, divider_multiplicand} : 24'd0);
   assign trial       = {remainder, product[41]} - {1'b0, divider_cts};
 
-  // The remainder is a fraction of the last CTS. Carried into a smaller CTS
-  // it would add up to old/new counts to the quotient, so a new CTS drops it.
-  assign remainder_carried = cts_changed ? 20'd0 : remainder;
+  // The remainder is a fraction of the CTS it came from. Below the CTS of the
+  // next division it adds less than one count, so it is carried and the mean
+  // stays exact while CTS dithers. A larger one is dropped, because a
+  // remainder of CTS 594,000 carried into CTS 1,000 could add up to 594.
+  assign remainder_carried = (remainder < acr[19:0]) ? remainder : 20'd0;
 
   // A zero CTS gives Maud 0 and drops the carried remainder
   always_comb begin

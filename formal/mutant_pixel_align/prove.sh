@@ -24,7 +24,7 @@ mkdir -p "$work"
 
 # Mutants from the RTL, all with clock enables in place of the clock gates
 cp "$here/pixel_align_miter.sv" "$here/stream_loss.sv" "$here/pixel_align.sby" "$work/"
-cp "$root/rtl/rx_align.sv" "$root/rtl/rx_decode.sv" "$root/rtl/rx_period.sv" "$work/"
+cp "$root/rtl/rx_align.sv" "$root/rtl/rx_decode.sv" "$root/rtl/rx_descramble.sv" "$root/rtl/rx_period.sv" "$work/"
 sed -f "$here/deskew_ungated.sed" "$root/rtl/rx_deskew.sv" > "$work/rx_deskew.sv"
 grep -q '^      if (delay_clk_enable) delay <= delay_next;$' "$work/rx_deskew.sv"
 if grep -q 'clock_gate\|delay_clk\b' "$work/rx_deskew.sv"; then exit 2; fi

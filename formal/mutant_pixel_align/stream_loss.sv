@@ -1,6 +1,6 @@
 // Receive chain of h2dp_top from the aligners to the stream valid, function mode
 module stream_loss #(
-  parameter int LOSS_EDGES = 5
+  parameter int LOSS_EDGES = 6
 ) (
   input logic        clk,
   input logic        rst_n,
@@ -43,40 +43,56 @@ module stream_loss #(
     .valid(deskew_valid), .fail(), .lost(deskew_lost)
   );
 
-  // Decode and period classification of channel 0 carry the valid
+  // Decode, descrambling and period classification of channel 0 carry the valid
   logic        dec_valid;
-  logic [63:0] dec_data   [3];
-  logic [31:0] dec_terc4  [3];
-  logic [15:0] dec_ctl    [3];
-  logic [7:0]  dec_is_ctl [3];
-  logic [7:0]  dec_is_vgb [3];
-  logic [7:0]  dec_is_igb [3];
+  logic [63:0] dec_data;
+  logic [31:0] dec_terc4;
+  logic [15:0] dec_ctl;
+  logic [7:0]  dec_is_ctl;
+  logic [7:0]  dec_is_2cc;
+  logic [7:0]  dec_is_133;
 
-  rx_decode #(
-    .CHANNEL (0)
-  ) u_decode0 (
+  rx_decode u_decode0 (
     .clk(clk), .rst_n(rst_n), .in_valid(deskew_valid), .chars(deskew_ch0),
-    .valid(dec_valid), .data(dec_data[0]), .terc4(dec_terc4[0]), .ctl(dec_ctl[0]),
-    .is_ctl(dec_is_ctl[0]), .is_vgb(dec_is_vgb[0]), .is_igb(dec_is_igb[0])
+    .valid(dec_valid), .data(dec_data), .terc4(dec_terc4), .ctl(dec_ctl),
+    .is_ctl(dec_is_ctl), .is_2cc(dec_is_2cc), .is_133(dec_is_133)
+  );
+
+  logic        descrambled_valid;
+  logic [63:0] descrambled_data   [3];
+  logic [31:0] descrambled_terc4  [3];
+  logic [15:0] descrambled_ctl    [3];
+  logic [7:0]  descrambled_is_ctl [3];
+  logic [7:0]  descrambled_is_vgb [3];
+  logic [7:0]  descrambled_is_igb [3];
+
+  rx_descramble #(
+    .CHANNEL (0)
+  ) u_descramble0 (
+    .clk(clk), .rst_n(rst_n), .enable(1'b0), .in_valid(dec_valid), .ucp(8'd0), .reload(8'd0),
+    .in_data(dec_data), .in_terc4(dec_terc4), .in_ctl(dec_ctl), .in_is_ctl(dec_is_ctl),
+    .in_is_2cc(dec_is_2cc), .in_is_133(dec_is_133),
+    .valid(descrambled_valid), .data(descrambled_data[0]), .terc4(descrambled_terc4[0]),
+    .ctl(descrambled_ctl[0]), .is_ctl(descrambled_is_ctl[0]), .is_vgb(descrambled_is_vgb[0]),
+    .is_igb(descrambled_is_igb[0])
   );
 
   for (genvar c = 1; c < 3; c++) begin : g_other_channels
-    assign dec_data[c]   = '0;
-    assign dec_terc4[c]  = '0;
-    assign dec_ctl[c]    = '0;
-    assign dec_is_ctl[c] = '0;
-    assign dec_is_vgb[c] = '0;
-    assign dec_is_igb[c] = '0;
+    assign descrambled_data[c]   = '0;
+    assign descrambled_terc4[c]  = '0;
+    assign descrambled_ctl[c]    = '0;
+    assign descrambled_is_ctl[c] = '0;
+    assign descrambled_is_vgb[c] = '0;
+    assign descrambled_is_igb[c] = '0;
   end
 
   logic stream_valid;
 
   rx_period u_period (
-    .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .scramble_en(1'b0), .in_valid(dec_valid),
-    .in_data(dec_data), .in_terc4(dec_terc4), .in_ctl(dec_ctl), .in_is_ctl(dec_is_ctl),
-    .in_is_vgb(dec_is_vgb), .in_is_igb(dec_is_igb),
-    .valid(), .char_class(), .sscp(), .data(), .terc4(),
-    .valid_d(stream_valid), .char_class_d(), .hsync_d(), .vsync_d()
+    .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .in_valid(descrambled_valid),
+    .in_data(descrambled_data), .in_terc4(descrambled_terc4), .in_ctl(descrambled_ctl),
+    .in_is_ctl(descrambled_is_ctl), .in_is_vgb(descrambled_is_vgb), .in_is_igb(descrambled_is_igb),
+    .valid(stream_valid), .char_class(), .hsync(), .vsync(), .data(), .terc4()
   );
 
   // In reset at the start

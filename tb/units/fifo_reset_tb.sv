@@ -32,9 +32,11 @@ module fifo_reset_tb;
   logic [31:0]  aud_wr_data;
   logic         aud_wr_en;
   logic [8:0]   aud_wr_free;
+  logic         aud_wr_open;
   logic [31:0]  sdp_wr_data;
   logic         sdp_wr_en;
   logic [8:0]   sdp_wr_free;
+  logic         sdp_wr_open;
   logic [15:0]  packets_dropped;
 
   logic        aud_rd_en;
@@ -96,9 +98,11 @@ module fifo_reset_tb;
     .aud_wr_data       (aud_wr_data),
     .aud_wr_en         (aud_wr_en),
     .aud_wr_free       (aud_wr_free),
+    .aud_wr_open       (aud_wr_open),
     .sdp_wr_data       (sdp_wr_data),
     .sdp_wr_en         (sdp_wr_en),
     .sdp_wr_free       (sdp_wr_free),
+    .sdp_wr_open       (sdp_wr_open),
     .bch_corrected     (),
     .bch_uncorrectable (),
     .packets_dropped   (packets_dropped)
@@ -111,6 +115,7 @@ module fifo_reset_tb;
     .wr_data   (aud_wr_data),
     .wr_en     (aud_wr_en),
     .wr_free   (aud_wr_free),
+    .wr_open   (aud_wr_open),
     .rd_clk    (clk_link),
     .rd_rst_n  (link_sdp_rst_n),
     .rd_clear  (1'b0),
@@ -128,6 +133,7 @@ module fifo_reset_tb;
     .wr_data   (sdp_wr_data),
     .wr_en     (sdp_wr_en),
     .wr_free   (sdp_wr_free),
+    .wr_open   (sdp_wr_open),
     .rd_clk    (clk_link),
     .rd_rst_n  (link_sdp_rst_n),
     .rd_clear  (1'b0),

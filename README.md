@@ -103,8 +103,7 @@ The CI gate and `make check-pins` print their items too, but run without `known_
 - Sign-off's rtl check failed on runs 18 and 19 and passes on runs 20 and 21. Trials on run 19's databases (`runs/rtl_check_trials.rst`) show that its pairing of registers that synthesis merged or re-encoded changes with incidental netlist structure: one swap of two equal inputs of a `nand3` in `u_packet` turns a passing tree database into a failing one. A later run can therefore fail it with no change of function; such a miss would be a weakness of the check and would be listed as a `tool:` row.
 - The band along the north edge above the east SRAM column is the fullest part of the core (74 to 79% after global placement, 86 to 94% after the tree). In run 19 the ECO could not legalize its hold buffers there and its pass was rejected; the ECO now runs a rejected pass again with bounded legalization, which on run 19's routed block kept 133 of 201 hold buffers and ended at +0.115 / -0.058 ns (`runs/run19/trial_eco_bounded.txt`). In runs 20 and 21 the plain pass was kept, although it pushed 17 placed cells more than 40 um. A trial of soft stripes over a fifth of the band brought it to 40 to 64% after placement, but pushed logic into the south-east corner (90%), took setup at placement from +0.400 to +0.032 ns, and its global route had not converged after 80 minutes on three threads, so it was stopped and not kept (the same patch).
 - Run 21 is the ECO stage and sign-off again on run 20's detailed route; no full run from a clean clone of the final commit has been made. The only file that the earlier stages read and that changed since run 20 is the tree stage's `flow/clock_leaves.tcl`, whose steps for register clock pins are unchanged.
-- The descrambler follows a simplified form of HDMI 2.0 scrambling (HDMI Specification 2.0b, section 6.1.2): the seed is loaded at the first character after 8 control characters, and guard bands and control characters are neither scrambled nor counted. A source that scrambles guard bands and control periods and loads the seed in the scrambler synchronization control period, as that section says, is not decoded (interface specification, CONTROL; plan, `rx_descramble`). The requirements ask for HDMI 2.0 descrambling, so this is a gap in function, found while documenting it and not mended.
-- After a flush the audio and SDP FIFOs keep their write side closed for about 3 receive clocks, while `rx_packet` may already test whether a packet fits, so a packet that arrives right then could be dropped and counted in `PACKETS_DROPPED`. This was found by reading the RTL and has not been shown in simulation.
+- The descrambler follows our reading of the HDMI Specification 2.0b, section 6.1.2, whose full text is not available to the project. Public summaries give what is scrambled (active video, data islands, guard bands and most control periods), the 8-character unscrambled control period and one synchronization period per field; how the key byte is applied to control characters and guard bands, where the source puts the unscrambled control period and how the receiver finds it are the project's reading (plan, `rx_descramble`, Scrambling), and the bench's source follows the same reading, so a source that reads the section differently is not shown to be decoded. After a receive reset or a loss of alignment or deskew, the stream is decoded again only from the next unscrambled control period, up to one field later. A guard band token inverted by the key can look like TERC4 code 8 (0x2CC) inside an island, so the end of an island also needs channel 0's TERC4 bit 3 set, which holds for a compliant source's trailing guard band; the bench's packets rarely produce such a false guard band, so a receiver without that check still passes the bench.
 - A whole-character slip is tested only at a line end, in a control period; slips inside active video or an island are not. Since every marker group is now checked after deskew, a source whose channels ever miss the deskew tolerance loses video for a flush and a new alignment where it used to carry on; no run of the bench showed a false loss.
 - The reset-race unit tests model the late clear as a forced value, not as netlist delays, and instantiate one of the four event crossings (all four are the same module).
 - `make proof-steer` runs the 12-task short set; the full set of 128 tasks has not been run since the read rule of `link_steer` changed.
