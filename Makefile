@@ -448,6 +448,20 @@ test-bench-checks:
 	$(call BENCH_RUN,acr_latest_lost,+test=islands)
 	grep -E "^BENCH FAIL ACR_N after two ACR packets in one island: register 0x0d is 0x000024c0, expected 0x00000c00" \
 	  $(BENCH_TESTS)/acr_latest_lost/run.log
+	$(call BENCH_BUILD,drain_ignores_open,rtl/rx_packet.sv)
+	$(call BENCH_RUN,drain_ignores_open,+test=islands)
+	grep -E "^BENCH FAIL PACKETS_DROPPED [0-9]+ link clocks after flush [0-9]+ of 30 in islands of 18 packets: register 0x15 is 0x0*[1-9]" \
+	  $(BENCH_TESTS)/drain_ignores_open/run.log
+	$(call BENCH_BUILD,remainder_dropped,rtl/link_rate.sv)
+	$(call BENCH_RUN,remainder_dropped,+test=rate_start)
+	grep -E "^BENCH FAIL mean MAUD [0-9.]+ over 96 windows with CTS dithering, expected [0-9.]+ within 0\.02 " \
+	  $(BENCH_TESTS)/remainder_dropped/run.log
+	$(call BENCH_BUILD,guard_not_inverted,rtl/rx_descramble.sv)
+	$(call BENCH_RUN,guard_not_inverted,+test=scramble)
+	grep -E "^BENCH FAIL video did not reach 1 frames \(0 done\) at [0-9.]+ ns \(test scramble\)" $(BENCH_TESTS)/guard_not_inverted/run.log
+	$(call BENCH_BUILD,seed_late,rtl/rx_descramble_sync.sv)
+	$(call BENCH_RUN,seed_late,+test=scramble)
+	grep -E "^BENCH FAIL video did not reach 1 frames \(0 done\) at [0-9.]+ ns \(test scramble\)" $(BENCH_TESTS)/seed_late/run.log
 	@echo "test-bench-checks: every bench check failed on its broken copy"
 
 # A receive reset against the event crossing in Icarus, with one reset leaf of
