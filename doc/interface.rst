@@ -482,7 +482,7 @@ that the sink gets carries the new values from its first BS group on.
 How soon the change is seen depends on what changes:
 
 * A new Htotal or Hactive is seen when the first line of the new format
-  ends, about 15 receive clocks after the start of its second line.
+  ends, about 16 receive clocks after the start of its second line.
 * A step of the stream clock larger than Mvid/16 + 256 (about 7% at 4K60 and
   9% at 1080p60) is seen within two eighths of a window, 15.2 us.
 * A smaller step of the stream clock is seen at the end of the next whole

@@ -33,10 +33,14 @@ proc split_box {loads} {
     [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 }
 
-# Halve along the longer side at the median until each part is small
+# Halve along the longer side at the median until each part is small. A
+# part of few loads is still halved while it spans too far: on run 22's
+# placement the 16 westernmost registers of u_sdp's audio gate lay from the
+# north edge to the south edge (2,820 um), and the gate kept for them took
+# clk_link's insertion after the tree to 3.048 ns.
 proc split_regions {loads} {
   lassign [split_box $loads] x0 y0 x1 y1
-  if {($x1 - $x0) + ($y1 - $y0) <= $::split_span || [llength $loads] < 2 * $::split_min_loads} {
+  if {($x1 - $x0) + ($y1 - $y0) <= $::split_span || [llength $loads] < 2} {
     return [list $loads]
   }
   set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
