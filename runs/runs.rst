@@ -226,3 +226,13 @@ One row per flow run that decided something. Figures are from the slow corner (1
      - 0 router violations; sign-off routing, drc (main rules), lvs and antenna pass
      - 1,507,153 (final)
      - ``run21.rst``
+   * - 22
+     - ``48fd347`` (``make signoff`` of a clean clone of ``48fd347``)
+     - detailed routing, stopped: the clock check failed after the tree (clk_link 3.048 / 1.041 ns), mended in ``458aa32`` and judged on this run's placement (2.508 / 0.576 ns)
+     - +1.045 (placement), +0.432 (tree), +0.072 (global route)
+     - 0
+     - -0.109 fast at global route
+     - 0
+     - not routed
+     - 1,551,332 (global route)
+     - ``run22.rst``
