@@ -462,6 +462,14 @@ test-bench-checks:
 	$(call BENCH_BUILD,seed_late,rtl/rx_descramble_sync.sv)
 	$(call BENCH_RUN,seed_late,+test=scramble)
 	grep -E "^BENCH FAIL video did not reach 1 frames \(0 done\) at [0-9.]+ ns \(test scramble\)" $(BENCH_TESTS)/seed_late/run.log
+	$(call BENCH_BUILD,ucp_any_channel0,rtl/rx_descramble_sync.sv)
+	$(call BENCH_RUN,ucp_any_channel0,+test=scramble)
+	grep -E "^BENCH FAIL pixel [0-9]+ of line [0-9]+ frame [0-9]+: got [0-9a-f]+ expected [0-9a-f]+ at [0-9.]+ ns \(test scramble\)" \
+	  $(BENCH_TESTS)/ucp_any_channel0/run.log
+	$(call BENCH_BUILD,island_end_no_bit3,rtl/rx_period.sv)
+	$(call BENCH_RUN,island_end_no_bit3,+test=scramble)
+	grep -E "^BENCH FAIL audio SDP words [0-9a-f]{8} [0-9a-f]{8} \.\.\. not the next expected samples \([0-9]+ queued, found at -1\) at [0-9.]+ ns \(test scramble\)" \
+	  $(BENCH_TESTS)/island_end_no_bit3/run.log
 	@echo "test-bench-checks: every bench check failed on its broken copy"
 
 # A receive reset against the event crossing in Icarus, with one reset leaf of

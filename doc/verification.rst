@@ -149,8 +149,10 @@ Runs
        next line, in mid-field, from random LFSR states. With this Htotal every UCP after the first one
        follows a scrambled character that matches it (see HDMI scrambling). Video must come back within
        10 frames, and the frame after that must carry every pixel and at least one timestamp, one audio
-       and one InfoFrame SDP.
-     - HDMI 2.0 scrambling, start in mid-field, UCP run of 9
+       and one InfoFrame SDP. That frame also holds a decoy UCP and an InfoFrame with a false island
+       guard band (see HDMI scrambling), with no disruption allowed, and the frame after it must again
+       carry every pixel and every kind of SDP.
+     - HDMI 2.0 scrambling, start in mid-field, UCP run of 9, decoy UCP, false island guard band
    * - ``test=line_end``
      - Lines with long back porches at the 4K60 clocks and vertical timing, so that the last words of a
        line are alone in the FIFO: Hactive 256 with front porch 16, sync 8 and back porch 120 at
@@ -222,6 +224,41 @@ cases (4,400 by 14 characters) take byte 61,591, whose bits 1:0 are 00 on all th
 UCPs are runs of exactly 8. The scramble run uses Htotal 4,354, whose byte 60,947 gives 11, 00 and 00, so
 each of its UCPs is a run of 9. A receiver that loads the seeds as soon as a run reaches 8 characters,
 and not where it ends, stays in step after runs of exactly 8, so only the scramble run finds it.
+
+In a scrambled control period channels 1 and 2 show 0x354 on one character in 16, so 8 such characters
+in a row occur at a given position with a probability of about 2^-32. Channel 0 then keeps one token
+throughout only with a further 4^-7, and the receiver must ignore the run when it does not. The
+scramble run sends such a decoy once the stream has recovered. In the front porch of the middle active
+line of the next frame, the source replaces the channel 1 and 2 tokens of 8 characters by 0x354, keeps
+the scrambled channel 0 tokens and advances every LFSR as usual. It places the decoy where the channel
+0 token changes between the fourth and fifth character. The bench then reads the decoy back as sent,
+with 8 characters on either side, and fails unless channels 1 and 2 alone give a run of at least 8 and
+the receiver's rule gives a run of at most 7. A receiver that ignores channel 0 loads the seeds after
+the decoy and loses the stream until the next UCP. The LFSRs restart from the seeds at every UCP, so the
+decoy is placed the same way in every scramble run, at character 4,240 of line 8 (active line 4).
+
+Descrambled, the decoy carries key bits 1:0 as CTL on channels 1 and 2. That is harmless in a control
+period unless it forms a preamble, which takes 8 characters of CTL 01 and 00 (video) or 01 and 01
+(island) in a row. The characters around the decoy descramble to CTL 00, so only all 8 decoy characters
+together could form one, and the bench checks from the keys that they do not.
+
+The inverted island guard band is 0x2CC, which is also TERC4 code 8. An island character sent as 0x2CC on
+channels 1 and 2 where both keys have bit 0 set therefore reads as an island guard band after
+descrambling. At a packet boundary ``rx_period`` ends the island only if channel 0 TERC4 bit 3 is set as
+well, and that bit is 0 on the first character of every packet. The scramble run crafts one such boundary
+in the same frame. In the first island after line 0 with a packet slot whose first character has key bit
+0 set on channels 1 and 2, the source sends a VSIF whose subpacket bits 0 and 1 (PB0, PB7, PB14 and PB21,
+bits 1:0) scramble to code 8 there. PB0 is the checksum, so PB1 bits 1:0 are chosen to give it, and the
+BCH parity is formed afterwards as usual. The source checks the character as sent, and the VSIF must
+reach the link. It is sent only when no other InfoFrame is queued, so it never overtakes one.
+
+Both are cases of ``make test-bench-checks``. ``ucp_any_channel0`` takes every channel 0 code as
+0x354 in ``rx_descramble_sync``, and the scramble run fails in the line of the decoy with ``pixel 3736
+of line 4 frame 11: got c60000 expected c62f94``. ``island_end_no_bit3`` drops the bit 3 term in
+``rx_period``. The island of the crafted VSIF then ends at its first character, and the run fails with
+``audio SDP words 0e0673ec 1a50cf82 ... not the next expected samples (10 queued, found at -1)``. The
+bench without the decoy and the crafted VSIF passes the scramble run with either copy, and each copy
+fails on its own stimulus alone.
 
 After a receive reset or the setting of ``HDMI_DESCRAMBLE`` the receiver is out of step until the first
 UCP, up to a frame later (about 104 us at 4K60), and after a slip it can be. A source that scrambles from
@@ -369,9 +406,9 @@ has acted. The configuration outputs are checked to be low during the link reset
 Bad inputs
 ----------
 
-``make test-bench-checks`` shows the checks of the format switches, the drop count and the
-rate-following ranges failing. Each case copies ``rtl/`` and the bench into ``build/h2dp/bench_tests/``,
-edits one file with ``tests/cases/bench_<case>.sed``, builds the bench with Verilator (the kit's SRAM
+``make test-bench-checks`` shows the checks of the format switches, the drop counts, the
+rate-following ranges, the ACR crossing, the mean Maud and the descrambling failing. Each case copies
+``rtl/`` and the bench into ``build/h2dp/bench_tests/``, edits one file with ``tests/cases/bench_<case>.sed``, builds the bench with Verilator (the kit's SRAM
 models and a model of its clock gate cell in ``tests/cases/bench_cells.sv``) and runs one run, whose log
 must hold the line below and no ``BENCH PASS``.
 
@@ -403,6 +440,36 @@ must hold the line below and no ``BENCH PASS``.
      - bench: Mvid and Maud ranges from each format's nominal ``clk_rx``
      - workload at ``+rx_ns=13.333``
      - ``timestamp Maud 1506 out of range for N 6144 CTS 594000 and Mvid 36040..36048``
+   * - ``acr_latest_lost``
+     - ``sync_handshake``: the acknowledge takes the source's value, so a value that arrives during a
+       transfer is never sent
+     - islands
+     - ``ACR_N after two ACR packets in one island: register 0x0d is 0x000024c0, expected 0x00000c00``
+   * - ``drain_ignores_open``
+     - ``rx_packet``: the drains test the free count while the FIFO's write side is still closed after a
+       flush
+     - islands
+     - ``PACKETS_DROPPED ... after flush ... of 30 in islands of 18 packets: register 0x15 is`` non-zero
+   * - ``remainder_dropped``
+     - ``link_rate``: a new CTS drops the Maud remainder
+     - rate_start
+     - ``mean MAUD ... over 96 windows with CTS dithering, expected ... within 0.02``
+   * - ``guard_not_inverted``
+     - ``rx_descramble``: guard band tokens taken as sent
+     - scramble
+     - ``video did not reach 1 frames (0 done)``
+   * - ``seed_late``
+     - ``rx_descramble_sync``: seeds loaded one character after the UCP
+     - scramble
+     - ``video did not reach 1 frames (0 done)``
+   * - ``ucp_any_channel0``
+     - ``rx_descramble_sync``: every channel 0 character taken as token 0x354 (mutant 24 of the draw)
+     - scramble
+     - ``pixel 3736 of line 4 frame 11: got c60000 expected c62f94``
+   * - ``island_end_no_bit3``
+     - ``rx_period``: an island ends at a guard band without channel 0's TERC4 bit 3
+     - scramble
+     - ``audio SDP words ... not the next expected samples``
 
 The RTL of ``abaca28`` with the present bench fails the formats run at its first switch, with no
 NoVideoStream within 15.41 us of the switch from 1080p60 to 1080p30. With that bound taken out of a

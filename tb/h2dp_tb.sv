@@ -615,6 +615,19 @@ module h2dp_tb;
   int       ucp_lengthened;
   longint   chars_sent;
 
+  // Decoy UCP and false island guard band of the scramble run
+  localparam int DECOY_LENGTH = 8;
+  bit       decoy_armed;
+  bit       decoy_pending;
+  bit       decoy_sent;
+  int       decoy_frame;
+  int       decoy_ring [3];
+  logic [3:0] decoy_ctl [DECOY_LENGTH];
+  bit       false_guard_pending;
+  bit       false_guard_sent;
+  int       false_guard_frame;
+  logic [287:0] false_guard_entry;
+
   packet_t  packet_queue [$];
   int       acr_pending_index;
   int       acr_pending_n;
@@ -713,22 +726,19 @@ module h2dp_tb;
     audio_packets_sent++;
   endtask
 
-  task automatic queue_infoframe(input logic [7:0] kind, input logic [7:0] version, input int length,
-                                 input logic [31:0] head_mask, input logic [255:0] sub_mask, input bit expect_it);
-    packet_t p;
+  // InfoFrame from PB1 onwards, with its checksum and the SDP the link must carry for it
+  task automatic make_infoframe(input logic [7:0] kind, input logic [7:0] version, input int length,
+                                input logic [7:0] payload [28], input logic [31:0] head_mask, input logic [255:0] sub_mask,
+                                input bit expect_it, output packet_t p, output logic [287:0] entry);
     logic [7:0] pb [28];
     logic [7:0] sum;
-    logic [287:0] entry;
     p = '0;
     p.head_mask = head_mask;
     p.sub_mask = sub_mask;
     p.header = {8'(length), version, kind};
+    pb = payload;
     sum = kind + version + 8'(length);
-    for (int i = 0; i < 28; i++) pb[i] = 8'd0;
-    for (int i = 1; i <= length; i++) begin
-      pb[i] = 8'(random32());
-      sum += pb[i];
-    end
+    for (int i = 1; i <= length; i++) sum += pb[i];
     pb[0] = -sum;
     for (int i = 0; i < 28; i++) p.body[56*(i/7) + 8*(i%7) +: 8] = pb[i];
     entry = '0;
@@ -738,8 +748,33 @@ module h2dp_tb;
       expected_infoframes.push_back(entry);
       expected_infoframe_time.push_back($realtime);
     end
-    packet_queue.push_back(p);
     infoframes_sent++;
+  endtask
+
+  task automatic queue_infoframe(input logic [7:0] kind, input logic [7:0] version, input int length,
+                                 input logic [31:0] head_mask, input logic [255:0] sub_mask, input bit expect_it);
+    packet_t p;
+    logic [7:0] pb [28];
+    logic [287:0] entry;
+    for (int i = 0; i < 28; i++) pb[i] = 8'd0;
+    for (int i = 1; i <= length; i++) pb[i] = 8'(random32());
+    make_infoframe(kind, version, length, pb, head_mask, sub_mask, expect_it, p, entry);
+    packet_queue.push_back(p);
+  endtask
+
+  // VSIF whose first character carries the TERC4 values value1 and value2 on channels 1
+  // and 2. Bit 0 of every subpacket goes to channel 1 and bit 1 to channel 2, and in
+  // subpacket 0 these are checksum bits, which PB1 sets.
+  task automatic false_guard_infoframe(input logic [3:0] value1, input logic [3:0] value2, output packet_t p);
+    logic [7:0] pb [28];
+    logic [7:0] sum;
+    for (int i = 0; i < 28; i++) pb[i] = 8'd0;
+    for (int i = 1; i <= 27; i++) pb[i] = 8'(random32());
+    for (int n = 1; n < 4; n++) pb[7*n][1:0] = {value2[n], value1[n]};
+    sum = 8'h81 + 8'h01 + 8'd27;
+    for (int i = 2; i <= 27; i++) sum += pb[i];
+    pb[1][1:0] = 2'(8'd0 - sum - 8'({value2[0], value1[0]}));
+    make_infoframe(8'h81, 8'h01, 27, pb, '0, '0, 1'b1, p, false_guard_entry);
   endtask
 
   // Null packet (HB0 0), which the receiver ignores apart from its BCH counters
@@ -782,6 +817,11 @@ module h2dp_tb;
       src_format = src_next_format;
       src_next_format = -1;
       rx_period_ps = source_period_ps(src_format);
+    end
+    if (decoy_armed) begin
+      decoy_armed = 1'b0;
+      decoy_pending = 1'b1;
+      false_guard_pending = 1'b1;
     end
     if (send_acr) queue_acr(pairs[acr_pair].n, pairs[acr_pair].cts, 1'b1);
     if (send_gcp) queue_gcp(avmute_set);
@@ -826,6 +866,89 @@ module h2dp_tb;
            && ring[1][(ring_write[1] - 1) % RING] == CONTROL_TOKEN[0] && ring[2][(ring_write[2] - 1) % RING] == CONTROL_TOKEN[0];
   endfunction
 
+  // Key byte of character x of the line about to be generated, from the LFSR at its start
+  function automatic logic [7:0] key_ahead(input int channel, input int x);
+    logic [15:0] state;
+    logic [7:0] key;
+    int steps;
+    state = src_lfsr[channel];
+    steps = x;
+    if (src_line == 0) begin
+      state = HDMI_SEED[channel];
+      steps = x - UCP_LENGTH;
+    end
+    key = 8'd0;
+    for (int i = 0; i <= steps; i++) key = next_byte(state);
+    return key;
+  endfunction
+
+  function automatic bit infoframe_queued();
+    foreach (packet_queue[i]) begin
+      if (packet_queue[i].header[7:0] >= 8'h80 && packet_queue[i].header[7:0] <= 8'h8F) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // The decoy as sent, with UCP_LENGTH characters either side. Runs of 0x354 on
+  // channels 1 and 2 count once with any channel 0 character, and once only with one
+  // control token throughout on channel 0, as the receiver's rule takes them.
+  function automatic void check_decoy(input int line, input int start);
+    logic [9:0] c [3];
+    logic [9:0] previous;
+    bit pair;
+    bit token;
+    int run_any;
+    int run_rule;
+    int longest_any;
+    int longest_rule;
+    int changes;
+    int video_run;
+    int island_run;
+    int longest_preamble;
+    run_any = 0;
+    run_rule = 0;
+    longest_any = 0;
+    longest_rule = 0;
+    changes = 0;
+    previous = 10'd0;
+    for (int n = -UCP_LENGTH; n < DECOY_LENGTH + UCP_LENGTH; n++) begin
+      for (int ch = 0; ch < 3; ch++) c[ch] = ring[ch][(decoy_ring[ch] + n) % RING];
+      pair = c[1] == CONTROL_TOKEN[0] && c[2] == CONTROL_TOKEN[0];
+      token = c[0] inside {CONTROL_TOKEN[0], CONTROL_TOKEN[1], CONTROL_TOKEN[2], CONTROL_TOKEN[3]};
+      run_any = pair ? run_any + 1 : 0;
+      if (pair && token) run_rule = (run_rule > 0 && c[0] == previous) ? run_rule + 1 : 1;
+      else run_rule = 0;
+      if (run_any > longest_any) longest_any = run_any;
+      if (run_rule > longest_rule) longest_rule = run_rule;
+      if (n > 0 && n < DECOY_LENGTH && c[0] != previous) changes++;
+      if (n >= 0 && n < DECOY_LENGTH && !(pair && token)) begin
+        fail($sformatf("decoy character %0d is not 0x354 on channels 1 and 2", n));
+      end
+      previous = c[0];
+    end
+    if (changes == 0) fail("decoy UCP has one token throughout on channel 0");
+    if (longest_any < UCP_LENGTH) fail($sformatf("decoy UCP gives a run of only %0d characters of 0x354", longest_any));
+    if (longest_rule >= UCP_LENGTH) begin
+      fail($sformatf("decoy UCP gives a run of %0d characters by the receiver's rule", longest_rule));
+    end
+
+    // Descrambled, the decoy carries the key bits as CTL on channels 1 and 2. A preamble
+    // needs 8 characters of CTL 01, 00 or 01, 01, and the rest of the period is 00, 00.
+    video_run = 0;
+    island_run = 0;
+    longest_preamble = 0;
+    for (int n = 0; n < DECOY_LENGTH; n++) begin
+      video_run = (decoy_ctl[n] == 4'b0001) ? video_run + 1 : 0;
+      island_run = (decoy_ctl[n] == 4'b0101) ? island_run + 1 : 0;
+      if (video_run > longest_preamble) longest_preamble = video_run;
+      if (island_run > longest_preamble) longest_preamble = island_run;
+    end
+    if (longest_preamble >= 8) fail("decoy UCP descrambles to a preamble");
+    note($sformatf("decoy UCP at character %0d of line %0d of frame %0d, %0d changes on channel 0", start, line, src_frame, changes));
+    note($sformatf("decoy UCP runs: %0d of 0x354 on channels 1 and 2, %0d by the receiver's rule, %0d of one preamble", longest_any,
+                   longest_rule, longest_preamble));
+  endfunction
+
   function automatic logic [9:0] source_tmds(input int channel, input logic [7:0] data);
     int count;
     logic [9:0] q;
@@ -856,6 +979,13 @@ module h2dp_tb;
     logic [3:0] t2;
     logic [23:0] pixel;
     line_t entry;
+    logic [7:0] key1;
+    logic [7:0] key2;
+    logic [7:0] key_low;
+    logic [7:0] key_high;
+    packet_t crafted;
+    int false_guard_at;
+    int decoy_start;
 
     if (src_line == 0) start_frame();
     f = formats[src_format];
@@ -895,8 +1025,27 @@ module h2dp_tb;
     limit = active ? f.hstart - 10 - 4 : f.htotal - 16;
     island_packets = 0;
     island_acrs = 0;
-    while (packet_queue.size() > 0 && island_packets < island_limit
+    false_guard_at = -1;
+    while ((packet_queue.size() > 0 || false_guard_pending) && island_packets < island_limit
            && island_start + 12 + 32 * (island_packets + 1) <= limit) begin
+
+      // False guard band, in a slot whose first character has key bit 0 set on channels
+      // 1 and 2, and away from other InfoFrames, which the crafted one would overtake
+      if (false_guard_pending && src_scramble && src_line != 0 && !infoframe_queued()) begin
+        key1 = key_ahead(1, island_start + 10 + 32 * island_packets);
+        key2 = key_ahead(2, island_start + 10 + 32 * island_packets);
+        if (key1[0] && key2[0]) begin
+          false_guard_infoframe(4'h8 ^ key1[3:0], 4'h8 ^ key2[3:0], crafted);
+          head_bits[island_packets] = packet_header_bits(crafted);
+          for (int n = 0; n < 4; n++) sub_bits[island_packets][n] = packet_sub_bits(crafted, n);
+          false_guard_at = island_start + 10 + 32 * island_packets;
+          false_guard_pending = 1'b0;
+          island_packets++;
+          continue;
+        end
+      end
+      if (packet_queue.size() == 0) break;
+
       if (packet_queue[0].header[7:0] == 8'h01) begin
         acr_pending_index = ring_write[0] + island_start + 12 + 32 * (island_packets + 1);
         acr_pending_n = int'({packet_queue[0].body[35:32], packet_queue[0].body[47:40], packet_queue[0].body[55:48]});
@@ -910,6 +1059,22 @@ module h2dp_tb;
     island_end = island_start + 12 + 32 * island_packets;
     if (island_acrs > 0) island_acr_count = island_acrs;
     if (!src_scramble) src_key = '{8'd0, 8'd0, 8'd0};
+
+    // Decoy in the front porch of the middle active line, placed where the channel 0
+    // token changes between its two halves
+    decoy_start = -1;
+    if (decoy_pending && src_scramble && active && active_line == f.vactive / 2) begin
+      for (int x0 = f.hstart + f.hactive + 2 * UCP_LENGTH; x0 + DECOY_LENGTH + 2 * UCP_LENGTH <= f.htotal; x0++) begin
+        key_low = key_ahead(0, x0 + DECOY_LENGTH / 2 - 1);
+        key_high = key_ahead(0, x0 + DECOY_LENGTH / 2);
+        if (key_low[1:0] != key_high[1:0]) begin
+          decoy_start = x0;
+          break;
+        end
+      end
+      if (decoy_start < 0) fail("no place for the decoy UCP in the front porch");
+      decoy_pending = 1'b0;
+    end
 
     for (x = 0; x < f.htotal; x++) begin
       hs = logic'(x < f.hsw) ^ logic'(f.hsp);
@@ -943,6 +1108,16 @@ module h2dp_tb;
           t1[n] = sub_bits[(k - 10) / 32][n][2*j];
           t2[n] = sub_bits[(k - 10) / 32][n][2*j + 1];
         end
+        if (x == false_guard_at) begin
+          if (scrambled_terc4(1, t1) != ~ISLAND_GUARD || scrambled_terc4(2, t2) != ~ISLAND_GUARD
+              || !src_key[1][0] || !src_key[2][0] || t0[3]) begin
+            fail($sformatf("false guard band sent as 0x%03x 0x%03x with keys 0x%02x 0x%02x", scrambled_terc4(1, t1),
+                           scrambled_terc4(2, t2), src_key[1], src_key[2]));
+          end
+          false_guard_sent = 1'b1;
+          false_guard_frame = src_frame;
+          note($sformatf("false guard band at character %0d of line %0d of frame %0d", x, src_line, src_frame));
+        end
         put_chars(scrambled_terc4(0, t0), scrambled_terc4(1, t1), scrambled_terc4(2, t2));
         continue;
       end
@@ -964,8 +1139,23 @@ module h2dp_tb;
         continue;
       end
 
+      // Decoy UCP, with the keys still advancing
+      if (decoy_start >= 0 && x >= decoy_start && x < decoy_start + DECOY_LENGTH) begin
+        if (x == decoy_start) decoy_ring = ring_write;
+        decoy_ctl[x - decoy_start] = {src_key[2][1:0], src_key[1][1:0]};
+        put_chars(scrambled_control(0, {vs, hs}), CONTROL_TOKEN[0], CONTROL_TOKEN[0]);
+        tmds_count = '{0, 0, 0};
+        continue;
+      end
+
       put_chars(scrambled_control(0, {vs, hs}), scrambled_control(1, 2'b00), scrambled_control(2, 2'b00));
       tmds_count = '{0, 0, 0};
+    end
+
+    if (decoy_start >= 0) begin
+      check_decoy(src_line, decoy_start);
+      decoy_sent = 1'b1;
+      decoy_frame = src_frame;
     end
 
     if (active) begin
@@ -3638,6 +3828,7 @@ module h2dp_tb;
 
   task automatic run_scramble();
     int f;
+    int frames;
     int timestamps_before;
     int audio_before;
     int infoframes_before;
@@ -3667,6 +3858,7 @@ module h2dp_tb;
     // Video, audio and InfoFrames through the descramblers for a whole frame
     wait_frames(1, 10);
     end_disruption();
+    decoy_armed = 1'b1;
     timestamps_before = timestamps;
     audio_before = audio_sdps;
     infoframes_before = infoframe_sdps;
@@ -3678,6 +3870,28 @@ module h2dp_tb;
     if (ucp_lengthened == 0) fail("no UCP followed a matching scrambled character");
     note($sformatf("HDMI scrambled, DP not scrambled: video back, %0d frames checked, %0d UCPs with a match in front",
                    frames_done, ucp_lengthened));
+
+    // Decoy UCP and false guard band, sent in the next source frame, with no disruption
+    // allowed. The frame that follows them must still carry every kind of SDP.
+    frames = 0;
+    while (!decoy_sent || !false_guard_sent || last_frame_id < decoy_frame || last_frame_id < false_guard_frame) begin
+      if (frames == 3) fail($sformatf("decoy UCP (%0d) and false guard band (%0d) not through the link in 3 frames", decoy_sent,
+                                      false_guard_sent));
+      wait_frames(1, 4);
+      frames++;
+    end
+    timestamps_before = timestamps;
+    audio_before = audio_sdps;
+    infoframes_before = infoframe_sdps;
+    wait_frames(1, 4);
+    if (timestamps == timestamps_before || audio_sdps == audio_before || infoframe_sdps == infoframes_before) begin
+      fail($sformatf("after the decoy UCP: %0d timestamp, %0d audio and %0d InfoFrame SDPs in a frame", timestamps - timestamps_before,
+                     audio_sdps - audio_before, infoframe_sdps - infoframes_before));
+    end
+    foreach (expected_infoframes[i]) begin
+      if (expected_infoframes[i] == false_guard_entry) fail("InfoFrame with the false guard band never reached the link");
+    end
+    note($sformatf("decoy UCP and false guard band passed, %0d frames checked", frames_done));
     finish_run();
   endtask
 
@@ -3698,6 +3912,15 @@ module h2dp_tb;
     src_key = '{8'd0, 8'd0, 8'd0};
     ucp_lengthened = 0;
     chars_sent = 0;
+    decoy_armed = 1'b0;
+    decoy_pending = 1'b0;
+    decoy_sent = 1'b0;
+    decoy_frame = 0;
+    decoy_ring = '{0, 0, 0};
+    false_guard_pending = 1'b0;
+    false_guard_sent = 1'b0;
+    false_guard_frame = 0;
+    false_guard_entry = '0;
     acr_pending_index = 0;
     acr_pending_n = 0;
     acr_marker = 0;
