@@ -83,6 +83,21 @@ set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_wid
 set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+
+# Die-area goal of the specification
+# When 52% would need a larger die, the core is the largest 2:1 one whose die
+# meets the goal, and utilization rises to fit. The RTL of issue 27 needs
+# 52.6%, where 52% gave a die of 4,052,063 um2.
+set die_limit 4016000.0
+if {$die_width * $die_height > $die_limit} {
+  set quadratic_b [expr {2 * $margin * ($aspect + 1)}]
+  set quadratic_c [expr {4 * $margin * $margin - $die_limit}]
+  set height [expr {(-$quadratic_b + sqrt($quadratic_b * $quadratic_b - 4 * $aspect * $quadratic_c)) / (2 * $aspect)}]
+  set core_height [expr {floor($height / $row_height) * $row_height}]
+  set core_width [expr {floor($core_height * $aspect / $site_width) * $site_width}]
+  set die_width [expr {$core_width + 2 * $margin}]
+  set die_height [expr {$core_height + 2 * $margin}]
+}
 set core_top [expr {$margin + $core_height}]
 set core_right [expr {$margin + $core_width}]
 
