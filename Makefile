@@ -246,7 +246,7 @@ check-pins:
 
 PLACED_ODB ?= $(BUILD)/place/3_place.odb
 check-floorplan:
-	ODB=$(PLACED_ODB) START_ODB=$(BUILD)/place/3_3_place_gp.odb $(STA) scripts/check_floorplan.tcl
+	ODB=$(PLACED_ODB) START_ODB=$(BUILD)/place/3_3_place_gp.odb OUTLINE=$(BUILD)/synth/area.txt $(STA) scripts/check_floorplan.tcl
 
 early:
 	signoff run signoff/h2dp.toml --early $(BUILD)/place/3_3_place_gp.odb --out $(BUILD)/early
@@ -317,11 +317,11 @@ test-checks:
 	grep -E "video0 SRAM .* is MX, planned R0" $(TESTS)/floorplan.txt
 	grep -E "capture flop .* um away" $(TESTS)/floorplan.txt
 	grep -E "^check floorplan: item floorplan:orientation failed and is not listed" $(TESTS)/floorplan.txt
-	ODB=$(BUILD)/place/3_place.odb START_ODB=$(BUILD)/place/3_3_place_gp.odb $(STA) scripts/check_floorplan.tcl \
+	ODB=$(BUILD)/place/3_place.odb START_ODB=$(BUILD)/place/3_3_place_gp.odb OUTLINE=$(BUILD)/synth/area.txt $(STA) scripts/check_floorplan.tcl \
 	  > $(TESTS)/floorplan_good.txt || true
 	ODB=$(BUILD)/place/3_place.odb CASE=tests/cases/floorplan_logic_in_channel.tcl OUT=$(TESTS)/channel.odb \
 	  PROJECT_DIR=$(PROJECT) $(MUTATE)
-	! ODB=$(TESTS)/channel.odb START_ODB=$(BUILD)/place/3_3_place_gp.odb $(STA) scripts/check_floorplan.tcl \
+	! ODB=$(TESTS)/channel.odb START_ODB=$(BUILD)/place/3_3_place_gp.odb OUTLINE=$(BUILD)/synth/area.txt $(STA) scripts/check_floorplan.tcl \
 	  > $(TESTS)/floorplan_channel.txt
 	good=$$(sed -n 's/^channel cells [0-9]*, other cells //p' $(TESTS)/floorplan_good.txt); \
 	  bad=$$(sed -n 's/^channel cells [0-9]*, other cells //p' $(TESTS)/floorplan_channel.txt); \

@@ -37,8 +37,18 @@ foreach inst [$start_block getInsts] {
 set start_core [$start_block getCoreArea]
 set utilization [expr {100.0 * $used / ([um [$start_core dx]] * [um [$start_core dy]])}]
 odb::dbDatabase_destroy $start_db
-if {abs($utilization - 52.0) > 1.5} {
-  fail utilization [format "utilization %.1f%% at the start of global placement, planned 52%% within 1.5 points" $utilization]
+
+# Planned utilization from the outline report of synthesis: 52%, or more
+# where the die-area goal binds
+if {![info exists ::env(OUTLINE)]} { error "OUTLINE names no outline report" }
+set stream [open $::env(OUTLINE)]
+set outline [read $stream]
+close $stream
+if {![regexp {core [0-9.]+ x [0-9.]+ um at ([0-9.]+)%} $outline -> planned]} {
+  error "no core line in $::env(OUTLINE)"
+}
+if {abs($utilization - $planned) > 1.5} {
+  fail utilization [format "utilization %.1f%% at the start of global placement, planned %.1f%% within 1.5 points" $utilization $planned]
 }
 set core [$block getCoreArea]
 set aspect [expr {[um [$core dx]] / [um [$core dy]]}]
