@@ -305,7 +305,7 @@ Synthesis of commit ``abaca28`` gives the outline from which runs 8 to 12 start.
      - 2,880.96 x 1,452.78 um (4.19 mm2)
      - 2,822.88 x 1,422.54 um (4.02 mm2)
 
-Review row O5 and the two weaknesses that the verification plan listed reopened the freeze for the line check of ``rx_timing``, the part-window rate check of ``link_rate`` and the ``PACKETS_DROPPED`` register, which adds a counter to the counts crossing and a register to the map. On the RTL of ``abaca28`` alone that change synthesizes to 63,720 logic cells, 513 more. Together with the rotation copies and the reset distribution, synthesis gives 60,805 logic cells and 12,701 flops, 1,240,387 um2 of standard cells and 2,030,190 um2 in all, which at 51.9% is a core of 2,794.56 x 1,398.60 um in a die of 2,814.72 x 1,418.76 um (3,993,400 um2), within the die-area goal of 4,016,000 um2. The RTL of issue 27 (the descrambling of the whole stream, with ``rx_descramble_sync``) synthesizes to 61,300 logic cells and 13,118 flops, 2,057,700 um2 in all, for which 52% would need a die of 2,833.44 x 1,430.10 um (4,052,063 um2), over the goal. The outline script therefore takes the largest 2:1 core whose die meets the goal whenever 52% does not fit: a core of 2,796.96 x 1,398.60 um at 52.6% in a die of 2,817.12 x 1,418.76 um (3,996,817 um2), the outline of run 24.
+Review row O5 and the two weaknesses that the verification plan listed reopened the freeze for the line check of ``rx_timing``, the part-window rate check of ``link_rate`` and the ``PACKETS_DROPPED`` register, which adds a counter to the counts crossing and a register to the map. On the RTL of ``abaca28`` alone that change synthesizes to 63,720 logic cells, 513 more. Together with the rotation copies and the reset distribution, synthesis gives 60,805 logic cells and 12,701 flops, 1,240,387 um2 of standard cells and 2,030,190 um2 in all, which at 51.9% is a core of 2,794.56 x 1,398.60 um in a die of 2,814.72 x 1,418.76 um (3,993,400 um2), within the die-area goal of 4,016,000 um2. The RTL of issue 27 (the descrambling of the whole stream, with ``rx_descramble_sync``) synthesizes to 61,300 logic cells and 13,118 flops, 2,057,700 um2 in all, for which 52% would need a die of 2,833.44 x 1,430.10 um (4,052,063 um2), over the goal. The outline script takes the largest 2:1 core whose die meets the goal whenever 52% does not fit. With the margin of 10.08 um round the core that was a core of 2,796.96 x 1,398.60 um at 52.6% in a die of 2,817.12 x 1,418.76 um (run 24), and its tree stage legalized clock buffers up to 258 um from where the tree builder put them, with setup at -3.169 ns after the stage and global routing in overflow iterations. The margin is now 5.04 um, one row and a third, which leaves the pins on the die edge and the core 52% again: a core of 2,813.28 x 1,409.94 um in a die of 2,823.36 x 1,420.02 um (4,009,198 um2), the outline of run 25.
 
 Trial H of run 13 gave a sixth reason. At global route three endpoints of ``link_rate`` missed setup by up to 1.238 ns: the enables of two clock gates and ``window_done``, behind the 13-bit decode of ``window_count`` that area-mode synthesis makes a 21-stage chain, while a gate's clock arrives about 0.9 ns ahead of the registers that launch its enable. The window end and the part-window end are now registered flags set one count ahead (``make proof-link-rate`` proves the ports equal to the module before, cycle by cycle).
 

@@ -7,7 +7,7 @@
 
 set utilization 0.52
 set aspect 2.0
-set margin 10.08
+set margin 5.04
 set site_width 0.48
 set row_height 3.78
 
@@ -86,8 +86,9 @@ set die_height [expr {$core_height + 2 * $margin}]
 
 # Die-area goal of the specification
 # When 52% would need a larger die, the core is the largest 2:1 one whose die
-# meets the goal, and utilization rises to fit. The RTL of issue 27 needs
-# 52.6%, where 52% gave a die of 4,052,063 um2.
+# meets the goal, and utilization rises to fit. With a margin of 10.08 um,
+# issue 27's RTL took 52.6%, and its tree stage legalized clock buffers up to
+# 258 um away (run 24); the margin of 5.04 um keeps it at 52%.
 set die_limit 4016000.0
 if {$die_width * $die_height > $die_limit} {
   set quadratic_b [expr {2 * $margin * ($aspect + 1)}]
