@@ -236,3 +236,23 @@ One row per flow run that decided something. Figures are from the slow corner (1
      - not routed
      - 1,551,332 (global route)
      - ``run22.rst``
+   * - 23
+     - ``48fd347`` (``make signoff`` of a clean clone of ``458aa32``)
+     - placement, stopped: the outline's die (4,052,063 um2) was over the die-area goal
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     - ``run24.rst``
+   * - 24
+     - ``48fd347`` (``make signoff`` of a clean clone of ``b4d4062``)
+     - global routing, stopped in overflow iterations: the core that the goal left at 52.6% legalized the tree stage's cells up to 289 um away
+     - +0.137 (placement), -3.169 (tree)
+     - -80.626 (tree)
+     - +0.091 fast after the tree
+     - overflow iterations
+     - not routed
+     - 1,539,190 (tree)
+     - ``run24.rst``
