@@ -55,6 +55,8 @@ Review row O5 and the two weaknesses of the verification plan reopened the freez
 
 Five faults seen at the block's ports reopened it for `link_steer` (a false underflow when a line's last word is alone in the FIFO, `c405d2a`), `link_rate` (the stopped-clock watchdog and first Mvid window after a receive reset at a slow `clk_rx`, and the Maud remainder across a change of CTS, `a8382d1` and `f992999`), `sync_pulse` and `rx_packet` (combinations of flops that one reset clears reaching registers that it does not, `365bb6c`), and `rx_deskew` (a whole-character slip while locked, `29ccd7c`); each has a bench run or unit test that fails on the earlier RTL. Synthesis of `c3b1993` gives 64,869 cells with tie cells and port buffers, a core of 2,796.00 x 1,394.82 um and a die of 2,816.16 x 1,418.76 um (3,995,455 um2). Runs 20 and 21 are on this RTL.
 
+Issue 27 reopened it for three causes. `rx_descramble` now descrambles the whole HDMI 2.0 stream (video, islands, guard bands and control characters, with the LFSR advancing one byte a character) ahead of `rx_period`, and the new `rx_descramble_sync` finds the unscrambled control period and the seed point for the three channels. `word_fifo` tells `rx_packet` when its write side is open again after a flush, so that a packet arriving then waits instead of being dropped and counted. `link_rate` carries the Maud remainder into a new CTS whenever it is below it, which keeps the mean Maud exact when CTS dithers. Each has a test in the top-level testbench that fails on the earlier RTL and a broken copy in `make test-bench-checks`. Synthesis of `48fd347` gives 61,300 logic cells and 13,118 flops (scan flops, no ABC buffers), 2,057,700 um2 in all. At 52% that needs a die over the goal with the earlier 10.08 um margin round the core, so the margin is now 5.04 um: a core of 2,813.28 x 1,409.94 um in a die of 2,823.36 x 1,420.02 um (4,009,198 um2). Runs 22 to 25 are on this RTL.
+
 ## Layout of the repository
 
 | Folder | Contents |
