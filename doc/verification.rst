@@ -820,6 +820,20 @@ The rows after the first three are from earlier rounds. The survivors that stay 
        varies with the pointer crossing (see the checking rules). A scratch run of the workload with
        the threshold held at 69 of the 70 words of 4K60 blanking passed on the mutant as it does on
        the RTL.
+   * - ``rx_descramble_sync.sv:24``, the case item of 0x354 in the channel 0 decode stuck at 1
+       (``u_descramble_sync.join_next``)
+     - In the netlist the item's compare feeds a parallel mux, so the mutant gives every channel 0
+       character that is not a control token the value of 0x354, and a control token its own value with
+       the control flag set, as the RTL does. It therefore differs only where channel 0 carries a
+       character that is not a control token while channels 1 and 2 both carry 0x354. The three
+       channels of a source are always in the same period (design plan, rx_period, Classes), and only a
+       control period has control tokens on channels 1 and 2, so no source that follows the
+       specification gives such a character, and the deskewed channels line up before the descramblers
+       are in use. A character with a line error on channel 0 alone would, but eight in a row with
+       0x354 on the other two channels are needed before the mutant takes a false UCP. The decoy of the
+       scramble run (channel 0 changing among control tokens) kills the stronger form of this mutant,
+       in which every channel 0 character is taken as 0x354 (``ucp_any_channel0``), but not this one.
+       That the mutant never shows is argued, not proved.
    * - control, ``rx_timing.sv:131``, ``event_valid`` without reset
      - The drawn mutant ties the flop's reset pin inactive, so it loads ``in_valid_q`` at every
        ``clk_rx`` edge, also in reset, where ``in_valid_q`` is held at 0.
