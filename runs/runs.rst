@@ -256,3 +256,13 @@ One row per flow run that decided something. Figures are from the slow corner (1
      - not routed
      - 1,539,190 (tree)
      - ``run24.rst``
+   * - 25
+     - ``48fd347`` (``make signoff`` of a clean clone of ``98dba4d``)
+     - global routing, failed: GRT-0232 (routing congestion too high) in the incremental route after the stage's repair, all 83 violations in the north band above the east SRAM column; the clock check passes after the tree (2.561 / 0.585 ns)
+     - +0.423 (placement), -0.638 (tree), -0.276 (global route, the stage's repair)
+     - -0.648 (tree)
+     - +0.086 fast after the tree
+     - GRT-0232
+     - not routed
+     - 1,538,085 (tree)
+     - ``run25.rst``

@@ -2,7 +2,7 @@
 
 muntin-h2dp is the HDMI 2.0 to DisplayPort 1.2 datapath of a single-chip adapter. It aligns, deskews, decodes and descrambles the three TMDS channels of an HDMI receive PHY (eight characters per channel per 75 MHz receive clock), carries pixels, audio samples and InfoFrames through eight two-port SRAMs into the 135 MHz link clock, and drives four DisplayPort SST lanes (sixteen 8b/10b symbols per clock) with MSA, SDPs and transfer units sized from the measured Mvid. It is hardened on IHP SG13G2 with OpenROAD-flow-scripts.
 
-**Status: signed off, release 1.0.** Runs 20 and 21 are the layout of the current RTL (`c3b1993`, with the mends of issue 22). Run 20 is `make signoff SIGNOFF_ARGS=--record` in a clean clone of `c3fbc7f` with nothing carried over, on twelve pinned threads, 2 h 14 min in all; it left one miss of the block, a video SRAM read address pin at 0.634 ns against its 0.595 ns slew limit, which the ECO's `repair_design` saw and did not mend. Run 21 is the ECO stage and sign-off again on run 20's detailed route, with the ECO of `b42138c`, which buffers load pins over their slew limit; the earlier stages were not rerun (`runs/run21.rst`). In run 21 every item of the block passes sign-off: setup +0.352 ns, hold +0.035 ns at the fast corner, no slew, capacitance or clock slew pin over its limit, the RTL proved against the final netlist (12,847 registers), DRC, LVS, antennas, drop (0.17%), gate simulation and mutants. The project's clock check passes on the routed block (clk_link 2.295 / 0.432 ns) and misses skew after the tree by 0.019 ns (listed), and the floorplan check finds 26 cells in the SRAM channels that the plan does not put there (listed). `signoff run signoff/h2dp.toml --release` on run 21's block, from a fresh clone of `f37d96e` with the lock compared, gives SIGNOFF PASS with 31 checks passing and frozen, levels and faults not applicable, as nothing is configured for them (`runs/run21/release_summary.txt`); `f37d96e` is tagged `v1.0`. `runs/signoff.csv` and the table below are run 21's.
+**Status: release 1.0 is signed off on the RTL of issue 22; the RTL of issue 27 has no signed-off layout yet.** Release 1.0 (`v1.0`, `f37d96e`) is run 21's block of RTL `c3b1993`: `signoff run signoff/h2dp.toml --release` on it, from a fresh clone with the lock compared, gave SIGNOFF PASS with 31 checks passing and frozen, levels and faults not applicable (`runs/run21/release_summary.txt`). Issue 27 then changed the RTL (`48fd347`): HDMI 2.0 descrambling of the whole stream, drains that wait for the FIFO's write side after a flush, and the Maud remainder carried into a new CTS below it. Its function checks pass: the bench (16 of 16 items, 12 runs), coverage (98.96% of lines, 97.88% of branches), mutants (26 of 30 caught and 1 proved equivalent, 19 of 20 in control), the 16 broken copies of `make test-bench-checks`, both reset-race unit tests and `make ci`. Its layout is open. Run 22 stopped after the tree missed the clock check by far (3.048 / 1.041 ns), which the mended clock gate split brings to 2.508 / 0.576 ns; run 23 stopped because its die was over the specification's die-area goal; run 24 stopped with the core that the goal leaves at a 10.08 um margin (52.6%), whose tree stage legalized cells up to 289 um away and ended at -3.169 ns; run 25, with a 5.04 um margin (51.9%), passed the clock check after the tree (2.561 / 0.585 ns), but its tree stage moved cells as far (212 um) and global routing stopped with GRT-0232, routing congestion too high, in the north band above the east SRAM column. The table below, `runs/signoff.csv` and the hand-off views under `views/` are therefore still run 21's, of RTL `c3b1993`, and do not describe the current RTL.
 
 ![Routed layout of run 21 with the eight SRAMs](runs/run21/layout.png)
 
@@ -10,7 +10,7 @@ muntin-h2dp is the HDMI 2.0 to DisplayPort 1.2 datapath of a single-chip adapter
 
 ## Targets and measured results
 
-Figures come from run 21 (record `runs/run21.rst`), the ECO stage and sign-off of run 20's routed block, unless a row names another run; stage figures up to detailed routing are run 20's (`runs/run20.rst`). Sign-off figures come from the `signoff run` inside run 21, which also wrote `runs/signoff.csv`. The flow bring-up rows come from `make layer-rc`, `make slack-correlation` and `make margin-table` run on run 21's databases after its sign-off.
+The table is release 1.0's, the layout of RTL `c3b1993` (issue 22); the current RTL (issue 27) has no routed block, and its stage figures are in `runs/run22.rst` to `runs/run25.rst`. Figures come from run 21 (record `runs/run21.rst`), the ECO stage and sign-off of run 20's routed block, unless a row names another run; stage figures up to detailed routing are run 20's (`runs/run20.rst`). Sign-off figures come from the `signoff run` inside run 21, which also wrote `runs/signoff.csv`. The flow bring-up rows come from `make layer-rc`, `make slack-correlation` and `make margin-table` run on run 21's databases after its sign-off.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -98,19 +98,20 @@ The CI gate and `make check-pins` print their items too, but run without `known_
 
 ## Open items
 
-- The clock check after the tree misses skew (listed as `clock_tree_cts:skew/clk_link/slow`): 0.619 ns at the slow corner in runs 20 and 21 against 0.6 ns. The latest sinks are the three link reset synchronizer flops in the south-west (2.522 ns), whose leaf buffer hangs 2,214 um from its branch with no branch of that level nearer; the earliest are in the north at 1.903 ns. The routed tree passes (0.432 ns). A trial of repeaters on branch wires over 1,500 um and of far-pin leaf buffers halfway to their driver, together with the placement reserve below, gave 0.526 ns after the tree, but its global route did not converge. The tree changes alone, on run 20's placement, made it worse: 0.647 ns, with the south branch latest at 2.550 ns and the fast corner's hold after the tree at -0.039 ns. Neither is in the flow (`runs/trials/reserve_and_tree.patch`, on `a077db3`).
+- The RTL of issue 27 has no routed block (runs 22 to 25, `runs/run22.rst`, `runs/run24.rst`, `runs/run25.rst`). With its 2% more cells, the tree stage's legalizations moved cells far more than in run 20: 258 to 289 um in run 24 (core at 52.6%) and 212 um after hold repair in run 25 (51.9%), against run 20's 130 um, with setup after the stage at -3.169 and -0.638 ns on `u_cfg_port`'s paths at the north edge, and global routing in overflow iterations in both. A second setup repair after legalization (on run 24's placement) and a placement density of 0.52 instead of 0.60 (on run 25's floorplan) each still ended the tree stage below -1.5 ns. Counted by unit, the difference is `u_timing_crossing` (the video timing crossing), of which 22,339 um2 lies in the north band above the east SRAM column in run 25 and none in run 20: the band is 81.4% full after placement and 97.4% after the tree, against run 20's 71.4 and 83.7% (`runs/run25/north_east_band.txt`). The split of clock gates is not the cause: with run 20's split on run 25's placement the tree stage moves as many cells. Run 25's global routing stopped with GRT-0232, all 83 congestion violations in that band (`runs/run25/grt_congestion.txt`).
+- Release 1.0's block (run 21) misses the clock check's skew after the tree by 0.019 ns (0.619 ns, runs 20 and 21); its routed tree passes (0.432 ns). The split of clock gates now halves a region while it spans more than 500 um however few registers it holds, which took run 22's placement from 1.041 to 0.576 ns and run 25's tree passes (0.585 ns); the row `clock_tree_cts:skew/clk_link/slow` was removed with that change.
 - The floorplan check finds 26 cells in run 21's channels that the plan does not put there (run 19: 22): audio FIFO capture gates, long-wire repeaters and repair buffers. Soft blockages do not keep them out, and an exclusive region over each channel (run 15's trial) failed detailed placement's site check for 94 of the channel's own cells (listed as `floorplan:channels`).
-- The CI gate's floorplan check on global placement, which is not legalized yet, finds cells in the SRAMs' pin halos and one in a channel (listed as `floorplan_global_place:halos` and `floorplan_global_place:channels`): 10 in halos (seven repair buffers of the video FIFO's SRAM inputs, an SDP InfoFrame register and two SDP FIFO capture gates, and one more buffer) and the register `u_sdp/info_entry[257]` in channel A. The legalized placement has no cell in a halo.
+- The CI gate's floorplan check on global placement, which is not legalized yet, finds on the current RTL and outline 6 repair buffers in the SRAMs' pin halos and one in channel A (listed as `floorplan_global_place:halos` and `floorplan_global_place:channels`, from run 25's global placement, which CI repeats at twelve threads). Legalization moves them out of the halos.
 - Slack correlation at global route: 74 of the 100 worst clk_link endpoints read more than 0.37 ns better at sign-off in run 21 (run 19: 59; listed as `slack_correlation:endpoints/clk_link`). The global-route estimate routes each net between the centres of its global-route cells, so short nets read long (run 14: 7.70 m of global routes against 6.05 m routed). The Steiner estimate on run 15's database reads 1 of 100 beyond, but the ORFS stage script repairs on the global-route estimate. The estimate is pessimistic on average (+0.436 ns), so it costs margin and area more than it hides misses.
 - Sign-off's rtl check failed on runs 18 and 19 and passes on runs 20 and 21. Trials on run 19's databases (`runs/rtl_check_trials.rst`) show that its pairing of registers that synthesis merged or re-encoded changes with incidental netlist structure: one swap of two equal inputs of a `nand3` in `u_packet` turns a passing tree database into a failing one. A later run can therefore fail it with no change of function; such a miss would be a weakness of the check and would be listed as a `tool:` row.
 - The band along the north edge above the east SRAM column is the fullest part of the core (74 to 79% after global placement, 86 to 94% after the tree). In run 19 the ECO could not legalize its hold buffers there and its pass was rejected; the ECO now runs a rejected pass again with bounded legalization, which on run 19's routed block kept 133 of 201 hold buffers and ended at +0.115 / -0.058 ns (`runs/run19/trial_eco_bounded.txt`). In runs 20 and 21 the plain pass was kept, although it pushed 17 placed cells more than 40 um. A trial of soft stripes over a fifth of the band brought it to 40 to 64% after placement, but pushed logic into the south-east corner (90%), took setup at placement from +0.400 to +0.032 ns, and its global route had not converged after 80 minutes on three threads, so it was stopped and not kept (the same patch).
-- Run 21 is the ECO stage and sign-off again on run 20's detailed route; no full run from a clean clone of the final commit has been made. The only file that the earlier stages read and that changed since run 20 is the tree stage's `flow/clock_leaves.tcl`, whose steps for register clock pins are unchanged.
 - The descrambler follows our reading of the HDMI Specification 2.0b, section 6.1.2, whose full text is not available to the project. Public summaries give what is scrambled (active video, data islands, guard bands and most control periods), the 8-character unscrambled control period and one synchronization period per field; how the key byte is applied to control characters and guard bands, where the source puts the unscrambled control period and how the receiver finds it are the project's reading (plan, `rx_descramble`, Scrambling), and the bench's source follows the same reading, so a source that reads the section differently is not shown to be decoded. After a receive reset or a loss of alignment or deskew, the stream is decoded again only from the next unscrambled control period, up to one field later. A guard band token inverted by the key can look like TERC4 code 8 (0x2CC) inside an island, so the end of an island also needs channel 0's TERC4 bit 3 set, which holds for a compliant source's trailing guard band; the bench's packets rarely produce such a false guard band, so a receiver without that check still passes the bench.
+- The dithering-CTS test reads `MAUD` after each ACR packet as well as once per Mvid window. With reads once per window only, as the issue's input gives them, the mended RTL's mean came out 0.008 to 0.018 counts low depending on the start, against the old RTL's 0.028 to 0.060 in a model over all phases, too thin a gap for a check, because each ACR packet starts a Maud result that such reads never see (verification plan, maud_cts).
 - A whole-character slip is tested only at a line end, in a control period; slips inside active video or an island are not. Since every marker group is now checked after deskew, a source whose channels ever miss the deskew tolerance loses video for a flush and a new alignment where it used to carry on; no run of the bench showed a false loss.
 - The reset-race unit tests model the late clear as a forced value, not as netlist delays, and instantiate one of the four event crossings (all four are the same module).
 - `make proof-steer` runs the 12-task short set; the full set of 128 tasks has not been run since the read rule of `link_steer` changed.
 - The ECO reroutes every clock net with the trunk rule or a port in each pass (108 in run 21's pass), whether it changed them or not, so that extraction can order them; why the incremental router rewrites them was not found.
-- Release 1.0 signs off run 21's block, whose stages up to detailed routing are run 20's. The project's own checks still miss the tree stage's skew and the channel contents, and the slack correlation, all listed above.
-- Of the four mutant survivors, `rx_timing`'s `event_valid` without reset is proved equal in function mode, and the ACR crossing's inverted request synchronizer only for ACR changes at least 6 receive clocks apart; the mutant shows a second `ACR_CTS` 2 link clocks sooner, which no rule of the interface specification forbids. The `rx_pixel_align` survivor is proved to differ at its unit's ports only in one blank line start 7 receive clocks after a lock loss, and the `link_packer` survivor to act as the RTL with a line-start entry seen up to 2 link clocks later; that neither shows at the chip's ports is argued, not proved (verification plan, Mutants).
-- The bench runs take 43 to 62 s together depending on the machine's load (12 runs on the current RTL), above the 40 s aim; a profile puts about 90% of the time in the design's gated-clock evaluation (verification plan, Run time). CI took 801 s on the landing of `c3fbc7f`, within the 20-minute aim.
+- Release 1.0 signs off run 21's block, whose stages up to detailed routing are run 20's, on RTL `c3b1993`. It does not contain the mends of issue 27. The project's own checks miss its tree stage's skew and channel contents, and the slack correlation, as listed above.
+- Of the mutant survivors, `rx_timing`'s `event_valid` without reset is proved equal in function mode, and the ACR crossing's inverted request synchronizer only for ACR changes at least 6 receive clocks apart; the mutant shows a second `ACR_CTS` 2 link clocks sooner, which no rule of the interface specification forbids. The `rx_pixel_align` survivor is proved to differ at its unit's ports only in one blank line start 7 receive clocks after a lock loss, and the `link_packer` survivor to act as the RTL with a line-start entry seen up to 2 link clocks later; that neither shows at the chip's ports is argued, not proved (verification plan, Mutants). The draw on the current RTL adds survivor 24, `rx_descramble_sync`'s channel 0 decode taking characters that are not control tokens as 0x354; it differs only where channel 0 leaves its period alone while channels 1 and 2 carry 0x354, which no compliant source sends, and this is argued, not proved. The bench's decoy kills the stronger form that takes every channel 0 character as 0x354.
+- The bench runs take 46 to 47 s together on the current RTL (12 runs), above the 40 s aim. The dithering-CTS step of the rate_start run adds 5.5 ms of simulated 4K60 (the run's wall time at -O0 goes from 20 to 113 s), and the flushes under full islands double the islands run; a profile puts about 90% of the time in the design's gated-clock evaluation (verification plan, Run time). `make ci` took 18 min on cores 12 to 14 of this machine on `05abd07`.
 - `make test-eco-checks` was last run whole beside run 15 (4 h 18 min on two threads), before the ECO's acceptance rule of `77ac72e` and its bounded retry, and not since.
