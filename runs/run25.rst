@@ -66,8 +66,9 @@ against ``run25/tree_moves_run20.txt``, which compare each cell's place in ``3_p
 
 Counted by unit over the north band (x 2,200 to 2,800 um, y 1,200 um to the core's top,
 ``run25/north_east_band.txt``), the difference is ``u_timing_crossing``, the crossing that carries the
-measured video timing from ``rx_timing`` to the link side: 22,339 um2 of it lies there in this run and none
-in run 20. The band is 81.4% full after placement (run 20: 71.4%) and 97.4% after the tree (run 20:
+measured video timing from ``rx_timing`` to the link side: 22,339 um2 of it lies there in this run and too
+little to be among the ten largest units in run 20, where it sat further west with ``u_timing`` and
+``u_cfg_port`` (centres at x 1,958, 1,694 and 2,346 um in run 20, 2,267, 2,022 and 2,451 um here). The band is 81.4% full after placement (run 20: 71.4%) and 97.4% after the tree (run 20:
 83.7%), with 23,551 um2 of the tree's buffers and the repair's cells in the top module.
 
 The moves include the clock gates that the split sends to their regions, as intended (the first 17 rows of

@@ -98,14 +98,14 @@ The CI gate and `make check-pins` print their items too, but run without `known_
 
 ## Open items
 
-- The RTL of issue 27 has no routed block (runs 22 to 25, `runs/run22.rst`, `runs/run24.rst`, `runs/run25.rst`). With its 2% more cells, the tree stage's legalizations moved cells far more than in run 20: 258 to 289 um in run 24 (core at 52.6%) and 212 um after hold repair in run 25 (51.9%), against run 20's 130 um, with setup after the stage at -3.169 and -0.638 ns on `u_cfg_port`'s paths at the north edge, and global routing in overflow iterations in both. A second setup repair after legalization (on run 24's placement) and a placement density of 0.52 instead of 0.60 (on run 25's floorplan) each still ended the tree stage below -1.5 ns. Counted by unit, the difference is `u_timing_crossing` (the video timing crossing), of which 22,339 um2 lies in the north band above the east SRAM column in run 25 and none in run 20: the band is 81.4% full after placement and 97.4% after the tree, against run 20's 71.4 and 83.7% (`runs/run25/north_east_band.txt`). The split of clock gates is not the cause: with run 20's split on run 25's placement the tree stage moves as many cells. Run 25's global routing stopped with GRT-0232, all 83 congestion violations in that band (`runs/run25/grt_congestion.txt`).
+- The RTL of issue 27 has no routed block (runs 22 to 25, `runs/run22.rst`, `runs/run24.rst`, `runs/run25.rst`). With its 2% more cells, the tree stage's legalizations moved cells far more than in run 20: 258 to 289 um in run 24 (core at 52.6%) and 212 um after hold repair in run 25 (51.9%), against run 20's 130 um, with setup after the stage at -3.169 and -0.638 ns on `u_cfg_port`'s paths at the north edge, and global routing in overflow iterations in both. A second setup repair after legalization (on run 24's placement) and a placement density of 0.52 instead of 0.60 (on run 25's floorplan) each still ended the tree stage below -1.5 ns. Counted by unit over the north band east of x 2,200 um, the difference is `u_timing_crossing` (the video timing crossing), of which 22,339 um2 lies there in run 25 and hardly any in run 20, where the unit sat further west (centre x 1,958 against 2,267 um), as did `u_timing` and `u_cfg_port`: that part of the band is 81.4% full after placement and 97.4% after the tree, against run 20's 71.4 and 83.7% (`runs/run25/north_east_band.txt`). The split of clock gates is not the cause: with run 20's split on run 25's placement the tree stage moves as many cells. Run 25's global routing stopped with GRT-0232, all 83 congestion violations in that band (`runs/run25/grt_congestion.txt`).
 - Release 1.0's block (run 21) misses the clock check's skew after the tree by 0.019 ns (0.619 ns, runs 20 and 21); its routed tree passes (0.432 ns). The split of clock gates now halves a region while it spans more than 500 um however few registers it holds, which took run 22's placement from 1.041 to 0.576 ns and run 25's tree passes (0.585 ns); the row `clock_tree_cts:skew/clk_link/slow` was removed with that change.
 - The floorplan check finds 26 cells in run 21's channels that the plan does not put there (run 19: 22): audio FIFO capture gates, long-wire repeaters and repair buffers. Soft blockages do not keep them out, and an exclusive region over each channel (run 15's trial) failed detailed placement's site check for 94 of the channel's own cells (listed as `floorplan:channels`).
 - The CI gate's floorplan check on global placement, which is not legalized yet, finds on the current RTL and outline 6 repair buffers in the SRAMs' pin halos and one in channel A (listed as `floorplan_global_place:halos` and `floorplan_global_place:channels`, from run 25's global placement, which CI repeats at twelve threads). Legalization moves them out of the halos.
 - Slack correlation at global route: 74 of the 100 worst clk_link endpoints read more than 0.37 ns better at sign-off in run 21 (run 19: 59; listed as `slack_correlation:endpoints/clk_link`). The global-route estimate routes each net between the centres of its global-route cells, so short nets read long (run 14: 7.70 m of global routes against 6.05 m routed). The Steiner estimate on run 15's database reads 1 of 100 beyond, but the ORFS stage script repairs on the global-route estimate. The estimate is pessimistic on average (+0.436 ns), so it costs margin and area more than it hides misses.
 - Sign-off's rtl check failed on runs 18 and 19 and passes on runs 20 and 21. Trials on run 19's databases (`runs/rtl_check_trials.rst`) show that its pairing of registers that synthesis merged or re-encoded changes with incidental netlist structure: one swap of two equal inputs of a `nand3` in `u_packet` turns a passing tree database into a failing one. A later run can therefore fail it with no change of function; such a miss would be a weakness of the check and would be listed as a `tool:` row.
 - The band along the north edge above the east SRAM column is the fullest part of the core (74 to 79% after global placement, 86 to 94% after the tree). In run 19 the ECO could not legalize its hold buffers there and its pass was rejected; the ECO now runs a rejected pass again with bounded legalization, which on run 19's routed block kept 133 of 201 hold buffers and ended at +0.115 / -0.058 ns (`runs/run19/trial_eco_bounded.txt`). In runs 20 and 21 the plain pass was kept, although it pushed 17 placed cells more than 40 um. A trial of soft stripes over a fifth of the band brought it to 40 to 64% after placement, but pushed logic into the south-east corner (90%), took setup at placement from +0.400 to +0.032 ns, and its global route had not converged after 80 minutes on three threads, so it was stopped and not kept (the same patch).
-- The descrambler follows our reading of the HDMI Specification 2.0b, section 6.1.2, whose full text is not available to the project. Public summaries give what is scrambled (active video, data islands, guard bands and most control periods), the 8-character unscrambled control period and one synchronization period per field; how the key byte is applied to control characters and guard bands, where the source puts the unscrambled control period and how the receiver finds it are the project's reading (plan, `rx_descramble`, Scrambling), and the bench's source follows the same reading, so a source that reads the section differently is not shown to be decoded. After a receive reset or a loss of alignment or deskew, the stream is decoded again only from the next unscrambled control period, up to one field later. A guard band token inverted by the key can look like TERC4 code 8 (0x2CC) inside an island, so the end of an island also needs channel 0's TERC4 bit 3 set, which holds for a compliant source's trailing guard band; the bench's packets rarely produce such a false guard band, so a receiver without that check still passes the bench.
+- The descrambler follows our reading of the HDMI Specification 2.0b, section 6.1.2, whose full text is not available to the project. Public summaries give what is scrambled (active video, data islands, guard bands and most control periods), the 8-character unscrambled control period and one synchronization period per field; how the key byte is applied to control characters and guard bands, where the source puts the unscrambled control period and how the receiver finds it are the project's reading (plan, `rx_descramble`, Scrambling), and the bench's source follows the same reading, so a source that reads the section differently is not shown to be decoded. After a receive reset or a loss of alignment or deskew, the stream is decoded again only from the next unscrambled control period, up to one field later. A guard band token inverted by the key can look like TERC4 code 8 (0x2CC) inside an island, so the end of an island also needs channel 0's TERC4 bit 3 set, which holds for a compliant source's trailing guard band; the scramble run crafts one packet boundary that looks so, and a receiver without that check fails it (`island_end_no_bit3` of `make test-bench-checks`).
 - The dithering-CTS test reads `MAUD` after each ACR packet as well as once per Mvid window. With reads once per window only, as the issue's input gives them, the mended RTL's mean came out 0.008 to 0.018 counts low depending on the start, against the old RTL's 0.028 to 0.060 in a model over all phases, too thin a gap for a check, because each ACR packet starts a Maud result that such reads never see (verification plan, maud_cts).
 - A whole-character slip is tested only at a line end, in a control period; slips inside active video or an island are not. Since every marker group is now checked after deskew, a source whose channels ever miss the deskew tolerance loses video for a flush and a new alignment where it used to carry on; no run of the bench showed a false loss.
 - The reset-race unit tests model the late clear as a forced value, not as netlist delays, and instantiate one of the four event crossings (all four are the same module).
