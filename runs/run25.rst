@@ -90,6 +90,18 @@ therefore not what pushes the cells. On this placement the old split happens to 
 because ``u_sdp``'s audio registers lie further east (x 1,381 to 2,752 um, against 784 to 2,793 um in run
 22).
 
+A third trial gives ``u_timing_crossing`` an inclusive region over the north band for global placement,
+as ``u_pixel_align`` has one (``run25/trial_region/regions.patch``, on ``flow/regions.tcl`` of ``22d2579``). A region
+from x 1,400 to 2,200 um stopped global placement with GPL-0305, as the plan's note on the placer's fixed
+charge for a region foresees. From x 700 to 2,300 um it placed, and after the tree the band east of
+2,200 um was 80.8% full (7,203 um2 of ``u_timing_crossing``), setup +0.103 ns and hold +0.259 / +0.064 ns,
+but clk_link's skew was 0.676 ns and the stage moved 2,411 cells more than 50 um, now mostly in the
+south-east corner and along the east edge (``run25/trial_region/tree_stage.txt``). Its global route completed in 7 minutes with no overflow
+(``run25/trial_region/grt.txt``): 283 hold buffers, setup -0.831 ns on the global-route estimate at one
+clk_rx endpoint (``u_packet/aud_wr_data[15]``, the next one 0.00 ns) and hold +0.273 / +0.070 ns. Its detailed route finished in 43 minutes with no
+violation and, after one antenna round for 3 nets, no antenna violation (``run25/trial_region/drt.txt``). No
+ECO, project check or sign-off was run on it, and the skew after the tree misses the clock check.
+
 What failed or went unchecked
 -----------------------------
 

@@ -22,7 +22,7 @@ The table is release 1.0's, the layout of RTL `c3b1993` (issue 22); the current 
 | Clock slew | 150 ps | met, worst 112.84 ps at the typical corner (`u_steer/queue[324]`); run 19: 229.66 ps | run 21 | met |
 | Port skew | 3% of the period with SRAMs | passes in both modes | run 21 | met |
 | clk_link insertion delay | at most 2.7 ns, every corner | routed block 2.295 ns slow at sign-off's capacitance scale, 1.152 ns fast; after the tree 2.522 and 1.183 ns | runs 20, 21 | met |
-| clk_link skew | at most 0.6 ns, every corner | routed block 0.432 ns slow, 0.265 ns fast; after the tree 0.619 ns slow (listed, `clock_tree_cts:skew/clk_link/slow`) and 0.346 ns fast | runs 20, 21 | met on the routed block |
+| clk_link skew | at most 0.6 ns, every corner | routed block 0.432 ns slow, 0.265 ns fast; after the tree 0.619 ns slow, listed in release 1.0 (the row has since gone with the split's mend), and 0.346 ns fast | runs 20, 21 | met on the routed block |
 | Global-route overflow | none | 0 (Metal2 49.5%, Metal3 49.0%) | run 20 | met |
 | Routing | no violation | no violation | run 21 | met |
 | Antennas | no violation | no violation | run 21 | met |
@@ -98,7 +98,7 @@ The CI gate and `make check-pins` print their items too, but run without `known_
 
 ## Open items
 
-- The RTL of issue 27 has no routed block (runs 22 to 25, `runs/run22.rst`, `runs/run24.rst`, `runs/run25.rst`). With its 2% more cells, the tree stage's legalizations moved cells far more than in run 20: 258 to 289 um in run 24 (core at 52.6%) and 212 um after hold repair in run 25 (51.9%), against run 20's 130 um, with setup after the stage at -3.169 and -0.638 ns on `u_cfg_port`'s paths at the north edge, and global routing in overflow iterations in both. A second setup repair after legalization (on run 24's placement) and a placement density of 0.52 instead of 0.60 (on run 25's floorplan) each still ended the tree stage below -1.5 ns. Counted by unit over the north band east of x 2,200 um, the difference is `u_timing_crossing` (the video timing crossing), of which 22,339 um2 lies there in run 25 and hardly any in run 20, where the unit sat further west (centre x 1,958 against 2,267 um), as did `u_timing` and `u_cfg_port`: that part of the band is 81.4% full after placement and 97.4% after the tree, against run 20's 71.4 and 83.7% (`runs/run25/north_east_band.txt`). The split of clock gates is not the cause: with run 20's split on run 25's placement the tree stage moves as many cells. Run 25's global routing stopped with GRT-0232, all 83 congestion violations in that band (`runs/run25/grt_congestion.txt`).
+- The RTL of issue 27 has no routed block (runs 22 to 25, `runs/run22.rst`, `runs/run24.rst`, `runs/run25.rst`). With its 2% more cells, the tree stage's legalizations moved cells far more than in run 20: 258 to 289 um in run 24 (core at 52.6%) and 212 um after hold repair in run 25 (51.9%), against run 20's 130 um, with setup after the stage at -3.169 and -0.638 ns on `u_cfg_port`'s paths at the north edge, and global routing in overflow iterations in both. A second setup repair after legalization (on run 24's placement) and a placement density of 0.52 instead of 0.60 (on run 25's floorplan) each still ended the tree stage below -1.5 ns. Counted by unit over the north band east of x 2,200 um, the difference is `u_timing_crossing` (the video timing crossing), of which 22,339 um2 lies there in run 25 and hardly any in run 20, where the unit sat further west (centre x 1,958 against 2,267 um), as did `u_timing` and `u_cfg_port`: that part of the band is 81.4% full after placement and 97.4% after the tree, against run 20's 71.4 and 83.7% (`runs/run25/north_east_band.txt`). The split of clock gates is not the cause: with run 20's split on run 25's placement the tree stage moves as many cells. Run 25's global routing stopped with GRT-0232, all 83 congestion violations in that band (`runs/run25/grt_congestion.txt`). A trial that gives `u_timing_crossing` an inclusive region over the north band from x 700 to 2,300 um for global placement (`runs/run25/trial_region/regions.patch`, which applies to `22d2579`, not in the flow) brought that part of the band to 80.8% after the tree, setup +0.103 ns after the tree stage and a global route with no overflow in 7 minutes (one clk_rx endpoint at -0.831 ns on the global-route estimate), but clk_link's skew after the tree was 0.676 ns and the tree stage still moved 2,411 cells more than 50 um, now in the south-east corner. Its detailed route finished clean (no violation, no antenna violation) in 43 minutes; no ECO or sign-off was run on it.
 - Release 1.0's block (run 21) misses the clock check's skew after the tree by 0.019 ns (0.619 ns, runs 20 and 21); its routed tree passes (0.432 ns). The split of clock gates now halves a region while it spans more than 500 um however few registers it holds, which took run 22's placement from 1.041 to 0.576 ns and run 25's tree passes (0.585 ns); the row `clock_tree_cts:skew/clk_link/slow` was removed with that change.
 - The floorplan check finds 26 cells in run 21's channels that the plan does not put there (run 19: 22): audio FIFO capture gates, long-wire repeaters and repair buffers. Soft blockages do not keep them out, and an exclusive region over each channel (run 15's trial) failed detailed placement's site check for 94 of the channel's own cells (listed as `floorplan:channels`).
 - The CI gate's floorplan check on global placement, which is not legalized yet, finds on the current RTL and outline 6 repair buffers in the SRAMs' pin halos and one in channel A (listed as `floorplan_global_place:halos` and `floorplan_global_place:channels`, from run 25's global placement, which CI repeats at twelve threads). Legalization moves them out of the halos.
