@@ -2,7 +2,7 @@
 
 muntin-h2dp is the HDMI 2.0 to DisplayPort 1.2 datapath of a single-chip adapter. It aligns, deskews, decodes and descrambles the three TMDS channels of an HDMI receive PHY (eight characters per channel per 75 MHz receive clock), carries pixels, audio samples and InfoFrames through eight two-port SRAMs into the 135 MHz link clock, and drives four DisplayPort SST lanes (sixteen 8b/10b symbols per clock) with MSA, SDPs and transfer units sized from the measured Mvid. It is hardened on IHP SG13G2 with OpenROAD-flow-scripts.
 
-**Status: release 1.0 is signed off on the RTL of issue 22; the RTL of issue 27 has no signed-off layout yet.** Release 1.0 (`v1.0`, `f37d96e`) is run 21's block of RTL `c3b1993`: `signoff run signoff/h2dp.toml --release` on it, from a fresh clone with the lock compared, gave SIGNOFF PASS with 31 checks passing and frozen, levels and faults not applicable (`runs/run21/release_summary.txt`). Issue 27 then changed the RTL (`48fd347`): HDMI 2.0 descrambling of the whole stream, drains that wait for the FIFO's write side after a flush, and the Maud remainder carried into a new CTS below it. Its function checks pass: the bench (16 of 16 items, 12 runs), coverage (98.96% of lines, 97.88% of branches), mutants (26 of 30 caught and 1 proved equivalent, 19 of 20 in control), the 16 broken copies of `make test-bench-checks`, both reset-race unit tests and `make ci`. Its layout is open. Run 22 stopped after the tree missed the clock check by far (3.048 / 1.041 ns), which the mended clock gate split brings to 2.508 / 0.576 ns; run 23 stopped because its die was over the specification's die-area goal; run 24 stopped with the core that the goal leaves at a 10.08 um margin (52.6%), whose tree stage legalized cells up to 289 um away and ended at -3.169 ns; run 25, with a 5.04 um margin (51.9%), passed the clock check after the tree (2.561 / 0.585 ns), but its tree stage moved cells as far (212 um) and global routing stopped with GRT-0232, routing congestion too high, in the north band above the east SRAM column. The table below, `runs/signoff.csv` and the hand-off views under `views/` are therefore still run 21's, of RTL `c3b1993`, and do not describe the current RTL.
+**Status: release 1.0 is signed off on the RTL of issue 22; the RTL of issue 27 has no signed-off layout yet.** Release 1.0 (`v1.0`, `f37d96e`) is run 21's block of RTL `c3b1993`: `signoff run signoff/h2dp.toml --release` on it, from a fresh clone with the lock compared, gave SIGNOFF PASS with 31 checks passing and frozen, levels and faults not applicable (`runs/run21/release_summary.txt`). Issue 27 then changed the RTL (`48fd347`): HDMI 2.0 descrambling of the whole stream, drains that wait for the FIFO's write side after a flush, and the Maud remainder carried into a new CTS below it. Its function checks pass: the bench (16 of 16 items, 12 runs), coverage (98.96% of lines, 97.88% of branches), mutants (26 of 30 caught and 1 proved equivalent, 19 of 20 in control), the 12 broken copies of `make test-bench-checks`, both reset-race unit tests and `make ci`. Its layout is open. Run 22 stopped after the tree missed the clock check by far (3.048 / 1.041 ns), which the mended clock gate split brings to 2.508 / 0.576 ns; run 23 stopped because its die was over the specification's die-area goal; run 24 stopped with the core that the goal leaves at a 10.08 um margin (52.6%), whose tree stage legalized cells up to 289 um away and ended at -3.169 ns; run 25, with a 5.04 um margin (51.9%), passed the clock check after the tree (2.561 / 0.585 ns), but its tree stage moved cells as far (212 um) and global routing stopped with GRT-0232, routing congestion too high, in the north band above the east SRAM column. The table below, `runs/signoff.csv` and the hand-off views under `views/` are therefore still run 21's, of RTL `c3b1993`, and do not describe the current RTL.
 
 ![Routed layout of run 21 with the eight SRAMs](runs/run21/layout.png)
 
