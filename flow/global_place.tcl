@@ -1,6 +1,7 @@
 # Global placement hook
 
-# Remove the u_pixel_align region now that global placement has used it.
+# Remove the regions (u_pixel_align, u_timing_crossing) now that global
+# placement has used them.
 # Buffers added by later repair belong to no group, and legalization kept
 # them out of the region, far from the logic they drive (run 9's worst
 # clk_rx path).

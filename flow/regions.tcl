@@ -1,4 +1,4 @@
-# Inclusive region at the west ends of the channels (global placement hook)
+# Inclusive regions for global placement: the west ends of the channels and the north band
 #
 # u_pixel_align feeds both channels from their west ends. Left free, the
 # placer put it under the south edge of the SRAM block, so its nets crossed
@@ -12,6 +12,18 @@
 # u_steer had a region of its own at the east ends in run 6. The placer
 # spread its 3,286 cells over the whole 626 x 748 um, and its gated clocks
 # then arrived up to 1.4 ns after those of u_packer, so it is left free.
+#
+# u_timing_crossing, the crossing that carries the measured video timing to
+# the link side, gets an inclusive region over the north band above the
+# SRAM block, from 56 um west of the block to 118 um east of it (x 700 to
+# 2,300 um on the 2,813 um core). Left free on that core (run 25), 22,339
+# um2 of it went into the band's north-east end beside u_cfg_port and
+# u_rate: the end was 81.4% full after placement and 97.4% after the tree,
+# the tree stage moved 1,776 cells more than 50 um there, and global routing
+# stopped with GRT-0232. With the region the end was 80.8% full after the
+# tree and routing finished without overflow (run 25's trial). A region of
+# 800 um (x 1,400 to 2,200 um) stopped global placement with GPL-0305, as
+# the fixed charge below foresees.
 #
 # Exclusive fences of 200 and 400 um stopped global placement (run 5): the
 # placer charges each region a fixed area of 312,694 um2 whatever its size
@@ -29,8 +41,10 @@ set block_y1 [expr {$top_y + $sram_height}]
 set core [$block getCoreArea]
 set core_x0 [plan::microns [$core xMin]]
 
+set core_y1 [plan::microns [$core yMax]]
 set regions [dict create \
-  u_pixel_align [list $core_x0 $block_y0 [expr {$block_x0 - 5.0}] $block_y1]]
+  u_pixel_align [list $core_x0 $block_y0 [expr {$block_x0 - 5.0}] $block_y1] \
+  u_timing_crossing [list [expr {$block_x0 - 56.0}] [expr {$block_y1 + 5.0}] [expr {$right_x1 + $sram_width + 118.0}] $core_y1]]
 
 # Edges on the row and site grid, inward. Off the grid, detailed placement
 # left 32 cells across the edges of the region rows (run 6, DPL-0008).
