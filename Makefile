@@ -138,7 +138,7 @@ route: grt
 # ECO stage left was written by the router.
 ECO_DIR := $(BUILD)/eco
 ECO_PASSES ?= 2
-ECO_INPUTS := flow/eco.tcl flow/eco_procs.tcl flow/leaf_buffers.tcl
+ECO_INPUTS := flow/eco.tcl flow/eco_procs.tcl flow/leaf_buffers.tcl flow/clock_trim.tcl
 eco: route
 	mkdir -p $(ECO_DIR)
 	if [ ! -f $(ECO_DIR)/output.sha1 ] || [ "$$(sha1sum < $(RESULTS)/5_route.odb)" != "$$(cat $(ECO_DIR)/output.sha1)" ]; then \

@@ -67,6 +67,12 @@ puts "eco: $leaf_count leaf buffers for register clock pins over 170 ps at the s
 set slew_count [leaf_buffers $slow_load_groups sg13g2_buf_4 100.0 eco_slewbuf "eco: slow load"]
 puts "eco: $slew_count buffers for load pins over their slew limit at the slow corner"
 
+# clk_link's early sinks delayed on the extracted wires (flow/clock_trim.tcl),
+# ahead of timing repair, which then sees the new clock arrivals
+source $::env(PROJECT_DIR)/flow/clock_trim.tcl
+set trim_count [clock_trim]
+puts "eco: $trim_count clock trim buffers for clk_link's skew"
+
 # Slew and load, with the nets that are over the fanout limit only by their
 # antenna diodes kept out
 set diode_nets [eco_diode_fanout_nets 8 sg13g2_antennanp]
