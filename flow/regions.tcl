@@ -15,8 +15,10 @@
 #
 # u_timing_crossing, the crossing that carries the measured video timing to
 # the link side, gets an inclusive region over the north band above the
-# SRAM block, from 56 um west of the block to 118 um east of it (x 700 to
-# 2,300 um on the 2,813 um core). Left free on that core (run 25), 22,339
+# SRAM block, from x 700 to 2,300 um on this outline (the block spans x 756
+# to 2,182 um). The edges are the trial's die coordinates as they stand:
+# each edge snaps to the site grid, and one site more moved the whole
+# global placement (run 26, stopped). Left free on that core (run 25), 22,339
 # um2 of it went into the band's north-east end beside u_cfg_port and
 # u_rate: the end was 81.4% full after placement and 97.4% after the tree,
 # the tree stage moved 1,776 cells more than 50 um there, and global routing
@@ -44,7 +46,7 @@ set core_x0 [plan::microns [$core xMin]]
 set core_y1 [plan::microns [$core yMax]]
 set regions [dict create \
   u_pixel_align [list $core_x0 $block_y0 [expr {$block_x0 - 5.0}] $block_y1] \
-  u_timing_crossing [list [expr {$block_x0 - 56.0}] [expr {$block_y1 + 5.0}] [expr {$right_x1 + $sram_width + 118.0}] $core_y1]]
+  u_timing_crossing [list 700.0 [expr {$block_y1 + 5.0}] 2300.0 $core_y1]]
 
 # Edges on the row and site grid, inward. Off the grid, detailed placement
 # left 32 cells across the edges of the region rows (run 6, DPL-0008).
