@@ -348,12 +348,14 @@ In the plan's core the SRAM block sat at x 560 to 1,986 um and y 290 to 1,038 um
 
 A channel at the column gap carries about 154 through-nets (write data, address and enables westward to the east column, captured read data eastward from the west column, both clocks, scan and reset). Metal3 and Metal5 give about 2 x 180 tracks in 90 um, so the channels are kept free of Metal5 power straps.
 
+Two units get an inclusive region for global placement, which is lifted before legalization so that repair buffers are not kept out of it. ``u_pixel_align`` has the west ends of the channels, beside the SRAM block over the height of its four rows and out to the core edge, because left free it sat under the block's south edge and its nets crossed the SRAM rows. ``u_timing_crossing`` has the north band above the block from x 700 to 2,300 um, because left free on the outline of the 5.04 um margin (run 25) 22,339 um2 of it went to the band's north-east end beside ``u_cfg_port`` and ``u_rate``, which was then 97.4% full after the tree, and global routing failed there (GRT-0232). The placer charges each region a fixed area of about 312,694 um2, so a region must hold that much beyond its cells' need: an 800 um region for ``u_timing_crossing`` stopped global placement (GPL-0305). The edges stand as the trial placed them, since one site more on the west edge gave a different global placement (run 26).
+
 Clocking
 --------
 
 The link clock enters at the southwest corner and runs on a buffered trunk with a double-width rule along the south band. One branch goes to the east region. A second goes up the gap between the SRAM columns and feeds both channels from their middles. Capture flops line the whole 1,426 um of each channel, so an east-end feed would be 4.1 mm long, about 2.6 ns before the leaf levels. With the middle feed the farthest sink is the north-east corner at about 3.7 mm, estimated at 2.05 ns. Insertion delay of at most 2.7 ns and skew of at most 0.6 ns must hold at every corner over every link register and SRAM clock pin, because the transmit PHY captures on the same clock. Wire delay does not scale with the corner while cell delay does, so the fast corner sets the skew. The receive clock enters at the middle of the west edge and reaches the channels from their west ends.
 
-The tree is the tree builder's H-tree from each clock pin, with buffers every 600 um and a double-width, double-spacing rule on the nets of the two main trees that span 300 um or more. The 600 um follow from the fitted wire RC (0.45 ohm and, at the slow corner, 0.19 fF per um), for which the Elmore optimum repeater spacing of buf_16 is about 1.7 mm; the 250 um of runs 4 to 12 were chosen for the platform's installed wire of 2.49 ohm per um. The builder pads every branch of clk_link with delay buffers up to its deepest one, so the insertion delay is set by the deepest branch. On the placement of run 13's trial J, with the builder alone, that was a gated tree: the 192 registers behind one ``u_steer`` group gate spread over 1,500 um of the die, 1.0 ns from the gate to the farthest flop. The port net, driven by the SDC's buf_4 and left 2.75 mm long up to both tree roots (0.56 pF), took another 0.58 ns to the first buffer. Three steps around the builder address these causes. Before the tree, every clock gate of clk_link whose registers span more than 500 um (half perimeter) gets a copy for each region of at most 500 um, sharing its enable, test enable and clock, so that each gated tree starts next to its registers (8 gates and 44 copies on run 14's placement, 9 and 41 on run 15's). A region is halved at its median until it spans at most 500 um, however few registers it holds. When the halving stopped at 32 registers, the 16 westernmost registers of ``u_sdp``'s audio gate on run 22's placement stayed one region from the north edge to the south edge (2,820 um), and clk_link reached 3.048 ns of insertion and 1.041 ns of skew after the tree; halved to the end (43 copies in all), the same placement gives 2.508 and 0.576 ns. The gates of clk_rx are left whole: split as well in trial K2, they took 182 hold buffers at global route against run 14's 5, and that stage ended at -0.837 ns on ``u_packet``'s audio write data. After the tree, a buf_16 at each clock pin takes the long net off the port. It goes in after the tree because the builder, given a buffer at the pin, takes its output as the root and no longer balances the register tree against the gated and SRAM trees (4.473 ns of insertion and 2.267 ns of skew in run 13's trial I); once the tree is built every branch moves by about the same. Register clock pins over 150 ps of slew get a buf_8 of their own, one for each group of such pins within 100 um of each other, and so do register clock pins far from their driver, whose long leaf wire the estimate reads far too fast (run 15's ``u_packet/sdp_wr_data[16]``: 88 ps after the tree, 214 ps at sign-off). The reach is 400 um on clk_rx and 600 um on clk_link, since at 400 um the buffers' delay took clk_link's skew after the tree to 0.608 ns on run 15's placement, and left alone, run 17's ``u_steer/queue[638]``, 690 to 930 um from its buf_16, saw 220 ps at the typical corner at sign-off. The builder balances each SRAM clock pin against the registers with a chain of delay buffers laid on the straight line from its branch, and that line can cross SRAMs, whose routed wire then goes round their ends: in run 17 the chain to video0's B_CLK crossed its own SRAM and arrived 0.325 ns later on the routed block than estimated, and on run 18's placement the chain to video4's B_CLK crossed two and was the latest sink after the tree (2.672 ns). Each such pin is therefore moved to the nearest ungated leaf of its clock that it reaches without crossing an SRAM, its old chain is removed, and a new chain of buf_16 in its own channel brings it to the mean register arrival of its clock. On run 18's placement that took clk_link from 2.672 to 2.554 ns of insertion and from 0.639 to 0.521 ns of skew after the tree (run 18's trial Z). Clock buffers that the builder left beside an SRAM with their connections across it are mirrored to its other side where that crosses fewer SRAMs and shortens the wires by a fifth. The copies sit in the top module and their names carry no hierarchy separator, like the tree's own buffers, since a SPEF read back does not find an instance named under a module's path. With these, run 15 reads clk_link at 2.352 ns of insertion and 0.540 ns of skew at the slow corner after the tree (1.079 and 0.270 ns fast) and 2.309 and 0.474 ns on the routed block, against run 14's 3.326 and 0.866 ns with the builder alone. The planned trunk with column-gap and east branches is not built: a trunk of buf_16 from each pin with the builder on its ends cut the smallest insertion by 0.42 ns but left the gated trees unbalanced (skew 1.128 ns, run 13's trial D).
+The tree is the tree builder's H-tree from each clock pin, with buffers every 600 um and a double-width, double-spacing rule on the nets of the two main trees that span 300 um or more. The 600 um follow from the fitted wire RC (0.45 ohm and, at the slow corner, 0.19 fF per um), for which the Elmore optimum repeater spacing of buf_16 is about 1.7 mm; the 250 um of runs 4 to 12 were chosen for the platform's installed wire of 2.49 ohm per um. The builder pads every branch of clk_link with delay buffers up to its deepest one, so the insertion delay is set by the deepest branch. On the placement of run 13's trial J, with the builder alone, that was a gated tree: the 192 registers behind one ``u_steer`` group gate spread over 1,500 um of the die, 1.0 ns from the gate to the farthest flop. The port net, driven by the SDC's buf_4 and left 2.75 mm long up to both tree roots (0.56 pF), took another 0.58 ns to the first buffer. Three steps around the builder address these causes. Before the tree, every clock gate of clk_link whose registers span more than 500 um (half perimeter) gets a copy for each region of at most 500 um, sharing its enable, test enable and clock, so that each gated tree starts next to its registers (8 gates and 44 copies on run 14's placement, 9 and 41 on run 15's). A region is halved at its median until it spans at most 500 um, however few registers it holds. When the halving stopped at 32 registers, the 16 westernmost registers of ``u_sdp``'s audio gate on run 22's placement stayed one region from the north edge to the south edge (2,820 um), and clk_link reached 3.048 ns of insertion and 1.041 ns of skew after the tree; halved to the end (43 copies in all), the same placement gives 2.508 and 0.576 ns. The gates of clk_rx are left whole: split as well in trial K2, they took 182 hold buffers at global route against run 14's 5, and that stage ended at -0.837 ns on ``u_packet``'s audio write data. After the tree, a buf_16 at each clock pin takes the long net off the port. It goes in after the tree because the builder, given a buffer at the pin, takes its output as the root and no longer balances the register tree against the gated and SRAM trees (4.473 ns of insertion and 2.267 ns of skew in run 13's trial I); once the tree is built every branch moves by about the same. Register clock pins over 150 ps of slew get a buf_8 of their own, one for each group of such pins within 100 um of each other, and so do register clock pins far from their driver, whose long leaf wire the estimate reads far too fast (run 15's ``u_packet/sdp_wr_data[16]``: 88 ps after the tree, 214 ps at sign-off). The reach is 400 um on clk_rx and 600 um on clk_link, since at 400 um the buffers' delay took clk_link's skew after the tree to 0.608 ns on run 15's placement, and left alone, run 17's ``u_steer/queue[638]``, 690 to 930 um from its buf_16, saw 220 ps at the typical corner at sign-off. The builder balances each SRAM clock pin against the registers with a chain of delay buffers laid on the straight line from its branch, and that line can cross SRAMs, whose routed wire then goes round their ends: in run 17 the chain to video0's B_CLK crossed its own SRAM and arrived 0.325 ns later on the routed block than estimated, and on run 18's placement the chain to video4's B_CLK crossed two and was the latest sink after the tree (2.672 ns). Each such pin is therefore moved to the nearest ungated leaf of its clock that it reaches without crossing an SRAM, its old chain is removed, and a new chain of buf_16 in its own channel brings it to the mean register arrival of its clock. On run 18's placement that took clk_link from 2.672 to 2.554 ns of insertion and from 0.639 to 0.521 ns of skew after the tree (run 18's trial Z). Clock buffers that the builder left beside an SRAM with their connections across it are mirrored to its other side where that crosses fewer SRAMs and shortens the wires by a fifth. The copies sit in the top module and their names carry no hierarchy separator, like the tree's own buffers, since a SPEF read back does not find an instance named under a module's path. With these, run 15 reads clk_link at 2.352 ns of insertion and 0.540 ns of skew at the slow corner after the tree (1.079 and 0.270 ns fast) and 2.309 and 0.474 ns on the routed block, against run 14's 3.326 and 0.866 ns with the builder alone. The planned trunk with column-gap and east branches is not built: a trunk of buf_16 from each pin with the builder on its ends cut the smallest insertion by 0.42 ns but left the gated trees unbalanced (skew 1.128 ns, run 13's trial D). On the routed block the estimates that the tree is balanced on no longer hold where wires go round the SRAM rows: on run 25's trial routing, the nets from the level-3 buffers in channel A to ``u_steer``'s gated groups south of the east column were routed 1.5 mm long against 0.9 mm estimated, and clk_link read 1.833 to 2.653 ns at the slow corner (0.820 ns of skew) where the tree stage had read 0.676 ns. Buffers cannot make the late sinks earlier, so the ECO delays the early ones on the extracted wires (``flow/clock_trim.tcl``): every subtree whose sinks all arrive more than 0.55 ns before the latest sink gets a chain of buffers at its input, and early registers on a leaf that is not wholly early get one at their clock pins, as long as the subtree's latest sink stays 0.02 ns before the latest sink of the clock. Each ECO pass trims again on its own extraction. In run 27 the first pass added 31 buffers at 29 points, and the routed block read 2.104 to 2.676 ns (0.572 ns of skew) at the slow corner and 1.010 to 1.322 ns (0.312 ns) at the fast corner. The trim leaves the latest sink where it is, so the insertion delay is still set by the late branches: 2.676 ns is 0.024 ns inside the limit.
 
 h2dp is one flat level with no hardened partition inside, so its timing is the flat timing of the whole block. There are no block views to check against a flat run, and the hand-off views (``make views``) are written one corner per session for the level above.
 

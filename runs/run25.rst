@@ -100,7 +100,8 @@ south-east corner and along the east edge (``run25/trial_region/tree_stage.txt``
 (``run25/trial_region/grt.txt``): 283 hold buffers, setup -0.831 ns on the global-route estimate at one
 clk_rx endpoint (``u_packet/aud_wr_data[15]``, the next one 0.00 ns) and hold +0.273 / +0.070 ns. Its detailed route finished in 43 minutes with no
 violation and, after one antenna round for 3 nets, no antenna violation (``run25/trial_region/drt.txt``). No
-ECO, project check or sign-off was run on it, and the skew after the tree misses the clock check.
+ECO, project check or sign-off was run on it, and the skew after the tree misses the clock check. Run 27 continued from these databases
+(``run27.rst``).
 
 What failed or went unchecked
 -----------------------------

@@ -266,3 +266,23 @@ One row per flow run that decided something. Figures are from the slow corner (1
      - not routed
      - 1,538,085 (tree)
      - ``run25.rst``
+   * - 26
+     - ``48fd347`` (``make signoff`` of a clean clone of ``aa2d051``)
+     - stopped at global routing: the ``u_timing_crossing`` region's west edge one site east of the trial's gave another global placement, and the tree stage ended at -2.182 ns (skew 0.539 ns)
+     - +0.238 (placement), -2.182 (tree)
+     - -40.043 (tree)
+     - +0.090 fast after the tree
+     - not routed
+     - not routed
+     - 1,534,777 (tree)
+     - ``run26.rst``
+   * - 27
+     - ``48fd347`` (``make signoff`` of ``bc6298b`` on run 25's trial databases through detailed routing)
+     - sign-off, SIGNOFF FAIL on electrical (one net's slew, 2.684 ns against 2.507 ns) and rebuilt (views of release 1.0); the ECO's second pass stopped in detailed routing, the first pass's block signed; clock check on the routed block passes (2.676 / 0.572 ns) with the ECO's skew trim
+     - +0.103 (tree), -0.831 (global route), +0.040 (sign-off)
+     - 0.000 (sign-off)
+     - +0.026 (sign-off, fast)
+     - 0
+     - no violation
+     - 1,546,584
+     - ``run27.rst``

@@ -2,15 +2,32 @@
 
 muntin-h2dp is the HDMI 2.0 to DisplayPort 1.2 datapath of a single-chip adapter. It aligns, deskews, decodes and descrambles the three TMDS channels of an HDMI receive PHY (eight characters per channel per 75 MHz receive clock), carries pixels, audio samples and InfoFrames through eight two-port SRAMs into the 135 MHz link clock, and drives four DisplayPort SST lanes (sixteen 8b/10b symbols per clock) with MSA, SDPs and transfer units sized from the measured Mvid. It is hardened on IHP SG13G2 with OpenROAD-flow-scripts.
 
-**Status: release 1.0 is signed off on the RTL of issue 22; the RTL of issue 27 has no signed-off layout yet.** Release 1.0 (`v1.0`, `f37d96e`) is run 21's block of RTL `c3b1993`: `signoff run signoff/h2dp.toml --release` on it, from a fresh clone with the lock compared, gave SIGNOFF PASS with 31 checks passing and frozen, levels and faults not applicable (`runs/run21/release_summary.txt`). Issue 27 then changed the RTL (`48fd347`): HDMI 2.0 descrambling of the whole stream, drains that wait for the FIFO's write side after a flush, and the Maud remainder carried into a new CTS below it. Its function checks pass: the bench (16 of 16 items, 12 runs), coverage (98.96% of lines, 97.88% of branches), mutants (26 of 30 caught and 1 proved equivalent, 19 of 20 in control), the 12 broken copies of `make test-bench-checks`, both reset-race unit tests and `make ci`. Its layout is open. Run 22 stopped after the tree missed the clock check by far (3.048 / 1.041 ns), which the mended clock gate split brings to 2.508 / 0.576 ns; run 23 stopped because its die was over the specification's die-area goal; run 24 stopped with the core that the goal leaves at a 10.08 um margin (52.6%), whose tree stage legalized cells up to 289 um away and ended at -3.169 ns; run 25, with a 5.04 um margin (51.9%), passed the clock check after the tree (2.561 / 0.585 ns), but its tree stage moved cells as far (212 um) and global routing stopped with GRT-0232, routing congestion too high, in the north band above the east SRAM column. The table below, `runs/signoff.csv` and the hand-off views under `views/` are therefore still run 21's, of RTL `c3b1993`, and do not describe the current RTL.
+**Status: release 1.0 is signed off on the RTL of issue 22; the RTL of issue 27 has a routed block (run 27) that is not signed off.** Release 1.0 (`v1.0`, `f37d96e`) is run 21's block of RTL `c3b1993`: `signoff run signoff/h2dp.toml --release` on it, from a fresh clone with the lock compared, gave SIGNOFF PASS with 31 checks passing and frozen, levels and faults not applicable (`runs/run21/release_summary.txt`). Issue 27 then changed the RTL (`48fd347`): HDMI 2.0 descrambling of the whole stream, drains that wait for the FIFO's write side after a flush, and the Maud remainder carried into a new CTS below it. Its function checks pass: the bench (16 of 16 items, 12 runs), coverage (98.96% of lines, 97.88% of branches), mutants (26 of 30 caught and 1 proved equivalent, 19 of 20 in control), the 12 broken copies of `make test-bench-checks`, both reset-race unit tests and `make ci`.
 
-![Routed layout of run 21 with the eight SRAMs](runs/run21/layout.png)
+Run 27 (`bc6298b`, `runs/run27.rst`) is the first routed block of this RTL. `u_timing_crossing` has an inclusive region over the north band for global placement, which keeps the band above the east SRAM column from filling up (global routing without overflow, where run 25 failed with GRT-0232), and the ECO delays clk_link's early sinks on the extracted wires, which brings the routed tree from 0.820 to 0.572 ns of skew. Its `make signoff` read **SIGNOFF FAIL**: 27 checks pass (slack: setup +0.040 ns, hold +0.026 ns; routing, antenna, drc, lvs, equiv, rtl, gatesim, bench, mutants, coverage, power, ir and the rest), and two fail. electrical fails on one net, `u_packet/_3361_/Y` to the ECO's slow-load buffer, at 2.684 ns of slew against 2.507 ns at the slow corner: the ECO put its buffer beside the load, 710 um of wire away from a weak driver. rebuilt fails because the views under `views/` are still release 1.0's. The ECO's second pass, which would have taken up that net again, was stopped after 110 minutes in its detailed route, and the block is its first pass's. Run 27's stages up to detailed routing are run 25's trial databases, whose inputs equal this commit's (checked as the record says). The table below, `runs/signoff.csv` and the hand-off views under `views/` are release 1.0's; run 27's figures are in its record and in the short table after it.
 
-*Run 21, the routed 2,816.16 x 1,418.76 um die (`u_video_fifo`, `u_steer`, `u_packer` and `u_pixel_align` highlighted). The SRAM block sits in the middle with its two channels (pictures of each in `runs/run21/`), and the TopMetal1 straps come in VDD and VSS pairs.*
+![Routed layout of run 27 with the eight SRAMs](runs/run27/layout.png)
+
+*Run 27, the routed 2,823.36 x 1,420.02 um die of the RTL of issue 27, not signed off (`u_video_fifo`, `u_steer`, `u_packer`, `u_pixel_align` and `u_timing_crossing` highlighted). Release 1.0's layout is `runs/run21/layout.png`.*
 
 ## Targets and measured results
 
-The table is release 1.0's, the layout of RTL `c3b1993` (issue 22); the current RTL (issue 27) has no routed block, and its stage figures are in `runs/run22.rst` to `runs/run25.rst`. Figures come from run 21 (record `runs/run21.rst`), the ECO stage and sign-off of run 20's routed block, unless a row names another run; stage figures up to detailed routing are run 20's (`runs/run20.rst`). Sign-off figures come from the `signoff run` inside run 21, which also wrote `runs/signoff.csv`. The flow bring-up rows come from `make layer-rc`, `make slack-correlation` and `make margin-table` run on run 21's databases after its sign-off.
+Run 27, the current RTL (issue 27) on `bc6298b`, not signed off (record `runs/run27.rst`; sign-off figures from the `signoff run` inside its `make signoff`, `runs/run27/signoff_summary.txt` and `runs/run27/signoff.csv`):
+
+| Target | Specification | Run 27 | State |
+|---|---|---|---|
+| Setup, slow corner | 7.407 ns (clk_link) and 13.333 ns (clk_rx), 5% OCV | +0.040 ns (clk_rx, `u_packet/audio_read[1]` to `u_packet/aud_wr_data[15]`), clk_link +0.294 ns | met |
+| Hold, every corner | 50 ps uncertainty | +0.026 ns; clk_link +0.032 ns and clk_rx +0.041 ns at the fast corner | met |
+| Electrical limits | Liberty slew, 300 fF | one net over its slew limit at the slow corner: `u_packet/_3361_/Y` 2.684 ns and its load 2.685 ns against 2.507 ns; worst load 296.4 fF | **not met** |
+| clk_link insertion and skew | at most 2.7 ns and 0.6 ns | routed block 2.676 / 0.572 ns slow, 1.322 / 0.312 ns fast (after the tree 2.651 / 0.676 ns slow, listed) | met on the routed block |
+| Global-route overflow, routing, antennas | none | 0 overflow (Metal2 50.07%); no route or antenna violation | met |
+| DRC and LVS | no marker, every pin on its net | pass (main rules; density and extra rules not run) | met on the main rules |
+| Die area | at most 4,016,000 um2 | 2,823.36 x 1,420.02 um, 4,009,198 um2 | met |
+| Utilization | 52% | 53.7% after placement, 58.6% final | within 1.7 points |
+| Power, IR drop | workload; 3% per rail | 84.8 mW at the typical corner (release 1.0: 71.4 mW); 0.158% on VSS | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical (the net above) and rebuilt (views of release 1.0); 27 checks pass | **open** |
+
+The table that follows is release 1.0's, the layout of RTL `c3b1993` (issue 22). Figures come from run 21 (record `runs/run21.rst`), the ECO stage and sign-off of run 20's routed block, unless a row names another run; stage figures up to detailed routing are run 20's (`runs/run20.rst`). Sign-off figures come from the `signoff run` inside run 21, which also wrote `runs/signoff.csv`. The flow bring-up rows come from `make layer-rc`, `make slack-correlation` and `make margin-table` run on run 21's databases after its sign-off.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -55,7 +72,7 @@ Review row O5 and the two weaknesses of the verification plan reopened the freez
 
 Five faults seen at the block's ports reopened it for `link_steer` (a false underflow when a line's last word is alone in the FIFO, `c405d2a`), `link_rate` (the stopped-clock watchdog and first Mvid window after a receive reset at a slow `clk_rx`, and the Maud remainder across a change of CTS, `a8382d1` and `f992999`), `sync_pulse` and `rx_packet` (combinations of flops that one reset clears reaching registers that it does not, `365bb6c`), and `rx_deskew` (a whole-character slip while locked, `29ccd7c`); each has a bench run or unit test that fails on the earlier RTL. Synthesis of `c3b1993` gives 64,869 cells with tie cells and port buffers, a core of 2,796.00 x 1,394.82 um and a die of 2,816.16 x 1,418.76 um (3,995,455 um2). Runs 20 and 21 are on this RTL.
 
-Issue 27 reopened it for three causes. `rx_descramble` now descrambles the whole HDMI 2.0 stream (video, islands, guard bands and control characters, with the LFSR advancing one byte a character) ahead of `rx_period`, and the new `rx_descramble_sync` finds the unscrambled control period and the seed point for the three channels. `word_fifo` tells `rx_packet` when its write side is open again after a flush, so that a packet arriving then waits instead of being dropped and counted. `link_rate` carries the Maud remainder into a new CTS whenever it is below it, which keeps the mean Maud exact when CTS dithers. Each has a test in the top-level testbench that fails on the earlier RTL and a broken copy in `make test-bench-checks`. Synthesis of `48fd347` gives 61,300 logic cells and 13,118 flops (scan flops, no ABC buffers), 2,057,700 um2 in all. At 52% that needs a die over the goal with the earlier 10.08 um margin round the core, so the margin is now 5.04 um: a core of 2,813.28 x 1,409.94 um in a die of 2,823.36 x 1,420.02 um (4,009,198 um2). Runs 22 to 25 are on this RTL.
+Issue 27 reopened it for three causes. `rx_descramble` now descrambles the whole HDMI 2.0 stream (video, islands, guard bands and control characters, with the LFSR advancing one byte a character) ahead of `rx_period`, and the new `rx_descramble_sync` finds the unscrambled control period and the seed point for the three channels. `word_fifo` tells `rx_packet` when its write side is open again after a flush, so that a packet arriving then waits instead of being dropped and counted. `link_rate` carries the Maud remainder into a new CTS whenever it is below it, which keeps the mean Maud exact when CTS dithers. Each has a test in the top-level testbench that fails on the earlier RTL and a broken copy in `make test-bench-checks`. Synthesis of `48fd347` gives 61,300 logic cells and 13,118 flops (scan flops, no ABC buffers), 2,057,700 um2 in all. At 52% that needs a die over the goal with the earlier 10.08 um margin round the core, so the margin is now 5.04 um: a core of 2,813.28 x 1,409.94 um in a die of 2,823.36 x 1,420.02 um (4,009,198 um2). Runs 22 to 27 are on this RTL.
 
 ## Layout of the repository
 
@@ -94,23 +111,23 @@ Each project check prints one line for each of its items (`item NAME PASS` or `i
 
 The CI gate and `make check-pins` print their items too, but run without `known_miss.sh`, so any failure of theirs fails. The ECO stage's recorded status (`eco_stage`) has no items and cannot be listed.
 
-`make signoff` rebuilds the block from a clean checkout to GDS (synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing, the ECO stage in up to two passes, the second only while the first leaves a negative slack or a slew or capacitance violation, a rejected pass run once more with bounded legalization, fill and GDS; the ECO stage starts from the detailed route's result and reruns whenever that result or an ECO script changes), then runs the project's own checks (scan shift and X simulation of the final netlist, clock insertion and skew on the routed block, and floorplan) and `signoff run signoff/h2dp.toml` in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). It also writes the hand-off views under `build/h2dp/views`. The views under `views/` are run 21's, and sign-off's rebuilt check holds them to the views that a run builds, so a run whose block differs fails that check until its own views are committed with `make views` (the release procedure: `make signoff`, then `make views` and the commit, then `signoff run signoff/h2dp.toml --release`). `make views` writes the hand-off views of the final database in `VIEWS_FROM` (by default the block's own): GDS, netlist and the SPEF of each corner under `build/h2dp/views`, and the abstract LEF, the Liberty models of the slow, typical and fast corners and the SDC of each mode in `views/`, after `make check-pins` has compared the LEF's pins with the RTL ports and the pin plan. `make integration-tables` regenerates the layout tables of the integration notes (pin map, supply straps, clock insertion, port windows, static drop) from a run's LEF, clock reports and sign-off IR folder. `make test-checks` and `make test-gate-checks` show every project check failing on its bad input, `make test-bench-checks` shows the testbench's format-switch, drop-count, rate-range and ACR checks, the drop count after a flush, the mean Maud with a dithering CTS, and the descrambling of guard bands and of the character after the unscrambled control period failing on broken copies of the RTL and the bench, and `make test-correlation` does the same for the correlation scripts. `make layer-rc`, `make slack-correlation` and `make margin-table` compare the flow's estimates with extraction on a routed run (`CORRELATION_GRT_PARASITICS=placement` reads the global-route database with Steiner estimates), and `make layer-rc-fit` writes the fitted wire RC that the platform copy uses. `make proof-steer` runs the short set of the `link_steer` equivalence proof, and `make test-proof-steer` shows it failing on two broken copies. `make proof-pixel-align` proves `rx_pixel_align` equal cycle by cycle, from reset, to its module of commit `abaca28` (a Yosys miter with the clock gates modelled, ABC's pdr), and `make test-proof-pixel-align` shows it finding a counterexample on two broken copies. `make proof-link-rate` proves `link_rate` equal in the same way to its version with the window end decoded from the count (ABC's dprove on the same kind of miter), and `make test-proof-link-rate` shows it finding a counterexample on a broken copy. `make proof-mutants` proves four survivors of the mutant draw equal to the RTL under the conditions that the verification plan states, two of them only at their own unit's ports and with the difference that the proof allows (SBY with ABC's pdr), and `make test-proof-mutants` shows each proof finding a counterexample on its bad input. `make test-eco-checks` runs the ECO stage's result checks on a routed ECO that must fail them (run 8's, `ECO_BAD_ODB` and `ECO_BAD_SDC`); it passed as a whole beside run 15, in 4 h 18 min on two threads (`runs/run15/test_eco_checks.txt`). `build/` may be a link to a cache folder; everything in it is rebuilt from the committed files.
+`make signoff` rebuilds the block from a clean checkout to GDS (synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing, the ECO stage (clk_link's skew trim, then slew, load, setup and hold repair) in up to two passes, the second only while the first leaves a negative slack or a slew or capacitance violation, a rejected pass run once more with bounded legalization, fill and GDS; the ECO stage starts from the detailed route's result and reruns whenever that result or an ECO script changes), then runs the project's own checks (scan shift and X simulation of the final netlist, clock insertion and skew on the routed block, and floorplan) and `signoff run signoff/h2dp.toml` in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). It also writes the hand-off views under `build/h2dp/views`. The views under `views/` are run 21's, and sign-off's rebuilt check holds them to the views that a run builds, so a run whose block differs fails that check until its own views are committed with `make views` (the release procedure: `make signoff`, then `make views` and the commit, then `signoff run signoff/h2dp.toml --release`). `make views` writes the hand-off views of the final database in `VIEWS_FROM` (by default the block's own): GDS, netlist and the SPEF of each corner under `build/h2dp/views`, and the abstract LEF, the Liberty models of the slow, typical and fast corners and the SDC of each mode in `views/`, after `make check-pins` has compared the LEF's pins with the RTL ports and the pin plan. `make integration-tables` regenerates the layout tables of the integration notes (pin map, supply straps, clock insertion, port windows, static drop) from a run's LEF, clock reports and sign-off IR folder. `make test-checks` and `make test-gate-checks` show every project check failing on its bad input, `make test-bench-checks` shows the testbench's format-switch, drop-count, rate-range and ACR checks, the drop count after a flush, the mean Maud with a dithering CTS, and the descrambling of guard bands and of the character after the unscrambled control period failing on broken copies of the RTL and the bench, and `make test-correlation` does the same for the correlation scripts. `make layer-rc`, `make slack-correlation` and `make margin-table` compare the flow's estimates with extraction on a routed run (`CORRELATION_GRT_PARASITICS=placement` reads the global-route database with Steiner estimates), and `make layer-rc-fit` writes the fitted wire RC that the platform copy uses. `make proof-steer` runs the short set of the `link_steer` equivalence proof, and `make test-proof-steer` shows it failing on two broken copies. `make proof-pixel-align` proves `rx_pixel_align` equal cycle by cycle, from reset, to its module of commit `abaca28` (a Yosys miter with the clock gates modelled, ABC's pdr), and `make test-proof-pixel-align` shows it finding a counterexample on two broken copies. `make proof-link-rate` proves `link_rate` equal in the same way to its version with the window end decoded from the count (ABC's dprove on the same kind of miter), and `make test-proof-link-rate` shows it finding a counterexample on a broken copy. `make proof-mutants` proves four survivors of the mutant draw equal to the RTL under the conditions that the verification plan states, two of them only at their own unit's ports and with the difference that the proof allows (SBY with ABC's pdr), and `make test-proof-mutants` shows each proof finding a counterexample on its bad input. `make test-eco-checks` runs the ECO stage's result checks on a routed ECO that must fail them (run 8's, `ECO_BAD_ODB` and `ECO_BAD_SDC`); it passed as a whole beside run 15, in 4 h 18 min on two threads (`runs/run15/test_eco_checks.txt`). `build/` may be a link to a cache folder; everything in it is rebuilt from the committed files.
 
 ## Open items
 
-- The RTL of issue 27 has no routed block (runs 22 to 25, `runs/run22.rst`, `runs/run24.rst`, `runs/run25.rst`). With its 2% more cells, the tree stage's legalizations moved cells far more than in run 20: 258 to 289 um in run 24 (core at 52.6%) and 212 um after hold repair in run 25 (51.9%), against run 20's 130 um, with setup after the stage at -3.169 and -0.638 ns on `u_cfg_port`'s paths at the north edge, and global routing in overflow iterations in both. A second setup repair after legalization (on run 24's placement) and a placement density of 0.52 instead of 0.60 (on run 25's floorplan) each still ended the tree stage below -1.5 ns. Counted by unit over the north band east of x 2,200 um, the difference is `u_timing_crossing` (the video timing crossing), of which 22,339 um2 lies there in run 25 and hardly any in run 20, where the unit sat further west (centre x 1,958 against 2,267 um), as did `u_timing` and `u_cfg_port`: that part of the band is 81.4% full after placement and 97.4% after the tree, against run 20's 71.4 and 83.7% (`runs/run25/north_east_band.txt`). The split of clock gates is not the cause: with run 20's split on run 25's placement the tree stage moves as many cells. Run 25's global routing stopped with GRT-0232, all 83 congestion violations in that band (`runs/run25/grt_congestion.txt`). A trial that gives `u_timing_crossing` an inclusive region over the north band from x 700 to 2,300 um for global placement (`runs/run25/trial_region/regions.patch`, which applies to `22d2579`, not in the flow) brought that part of the band to 80.8% after the tree, setup +0.103 ns after the tree stage and a global route with no overflow in 7 minutes (one clk_rx endpoint at -0.831 ns on the global-route estimate), but clk_link's skew after the tree was 0.676 ns and the tree stage still moved 2,411 cells more than 50 um, now in the south-east corner. Its detailed route finished clean (no violation, no antenna violation) in 43 minutes; no ECO or sign-off was run on it.
-- Release 1.0's block (run 21) misses the clock check's skew after the tree by 0.019 ns (0.619 ns, runs 20 and 21); its routed tree passes (0.432 ns). The split of clock gates now halves a region while it spans more than 500 um however few registers it holds, which took run 22's placement from 1.041 to 0.576 ns and run 25's tree passes (0.585 ns); the row `clock_tree_cts:skew/clk_link/slow` was removed with that change.
-- The floorplan check finds 26 cells in run 21's channels that the plan does not put there (run 19: 22): audio FIFO capture gates, long-wire repeaters and repair buffers. Soft blockages do not keep them out, and an exclusive region over each channel (run 15's trial) failed detailed placement's site check for 94 of the channel's own cells (listed as `floorplan:channels`).
-- The CI gate's floorplan check on global placement, which is not legalized yet, finds on the current RTL and outline 6 repair buffers in the SRAMs' pin halos and one in channel A (listed as `floorplan_global_place:halos` and `floorplan_global_place:channels`, from run 25's global placement, which CI repeats at twelve threads). Legalization moves them out of the halos.
+- Run 27, the block of the RTL of issue 27, does not sign off: one net, `u_packet/_0895_`, misses its slew limit at the slow corner (2.684 ns at its driver, `a221oi_1` at x 2,289 um in the south-east corner, against 2.507 ns). Its one load is 218 um away, but the route climbs to y 216 um and back on 710 um of Metal4 and Metal5. The ECO's slow-load buffer stands beside the load and leaves that wire on the weak driver; a buffer beside the driver, or a stronger driver, was not run. The ECO's second pass, which would have tried the net again, was stopped after 110 minutes in its detailed route (1 violation left in its last three iterations), so whether it would have cleared the net is not known. The views under `views/` are release 1.0's, so sign-off's rebuilt check also fails until a block that signs off has its views committed. Run 27's stages up to detailed routing are the databases of run 25's trial, run by the flow of `22d2579` with the region patch; their inputs were checked equal to `bc6298b`'s (`runs/run27.rst`), but no clean clone of `bc6298b` has run them. Run 26, a clean clone of `aa2d051`, whose region edge stood one site further east, placed differently and ended the tree stage at -2.182 ns, so the placement is sensitive to the region's edges.
+- The clock check after the tree reads clk_link's skew on placement estimates at 0.676 ns at the slow corner in run 27 (listed as `clock_tree_cts:skew/clk_link/slow`). On the routed block the estimates miss the wires that go round the SRAM rows: before the ECO run 27 read 0.820 ns, with `u_steer`'s gated groups south of the east SRAM column fed across three SRAM rows from channel A. The ECO's trim delays the early sinks and the routed block passes (0.572 ns), but it cannot make late sinks earlier, so the insertion delay stays with the late branches (2.676 ns against 2.7 ns). Release 1.0's block (run 21) missed the same check by 0.019 ns (0.619 ns) and its routed tree passed (0.432 ns).
+- The floorplan check finds 37 cells in run 27's channels that the plan does not put there (runs 20 and 21: 26, run 19: 22): audio FIFO capture gates, long-wire repeaters and repair buffers. Soft blockages do not keep them out, and an exclusive region over each channel (run 15's trial) failed detailed placement's site check for 94 of the channel's own cells (listed as `floorplan:channels`).
+- The CI gate's floorplan check on global placement, which is not legalized yet, finds on the current RTL, outline and region 25 cells in the SRAMs' pin halos (18 repair buffers, 7 capture clock gates of `u_video_fifo` and one flop of `u_descramble1`) and 6 cells in the channels (listed as `floorplan_global_place:halos` and `floorplan_global_place:channels`, from the global placement of run 25's trial, which is run 27's and which CI repeats at twelve threads). Legalization moves them out of the halos; the final block's channel content is the item above.
 - Slack correlation at global route: 74 of the 100 worst clk_link endpoints read more than 0.37 ns better at sign-off in run 21 (run 19: 59; listed as `slack_correlation:endpoints/clk_link`). The global-route estimate routes each net between the centres of its global-route cells, so short nets read long (run 14: 7.70 m of global routes against 6.05 m routed). The Steiner estimate on run 15's database reads 1 of 100 beyond, but the ORFS stage script repairs on the global-route estimate. The estimate is pessimistic on average (+0.436 ns), so it costs margin and area more than it hides misses.
-- Sign-off's rtl check failed on runs 18 and 19 and passes on runs 20 and 21. Trials on run 19's databases (`runs/rtl_check_trials.rst`) show that its pairing of registers that synthesis merged or re-encoded changes with incidental netlist structure: one swap of two equal inputs of a `nand3` in `u_packet` turns a passing tree database into a failing one. A later run can therefore fail it with no change of function; such a miss would be a weakness of the check and would be listed as a `tool:` row.
-- The band along the north edge above the east SRAM column is the fullest part of the core (74 to 79% after global placement, 86 to 94% after the tree). In run 19 the ECO could not legalize its hold buffers there and its pass was rejected; the ECO now runs a rejected pass again with bounded legalization, which on run 19's routed block kept 133 of 201 hold buffers and ended at +0.115 / -0.058 ns (`runs/run19/trial_eco_bounded.txt`). In runs 20 and 21 the plain pass was kept, although it pushed 17 placed cells more than 40 um. A trial of soft stripes over a fifth of the band brought it to 40 to 64% after placement, but pushed logic into the south-east corner (90%), took setup at placement from +0.400 to +0.032 ns, and its global route had not converged after 80 minutes on three threads, so it was stopped and not kept (the same patch).
+- Sign-off's rtl check failed on runs 18 and 19 and passes on runs 20, 21 and 27. Trials on run 19's databases (`runs/rtl_check_trials.rst`) show that its pairing of registers that synthesis merged or re-encoded changes with incidental netlist structure: one swap of two equal inputs of a `nand3` in `u_packet` turns a passing tree database into a failing one. A later run can therefore fail it with no change of function; such a miss would be a weakness of the check and would be listed as a `tool:` row.
+- The band along the north edge above the east SRAM column is the fullest part of the core (74 to 79% after global placement, 86 to 94% after the tree). In run 19 the ECO could not legalize its hold buffers there and its pass was rejected; the ECO now runs a rejected pass again with bounded legalization, which on run 19's routed block kept 133 of 201 hold buffers and ended at +0.115 / -0.058 ns (`runs/run19/trial_eco_bounded.txt`). In runs 20 and 21 the plain pass was kept, although it pushed 17 placed cells more than 40 um. A trial of soft stripes over a fifth of the band brought it to 40 to 64% after placement, but pushed logic into the south-east corner (90%), took setup at placement from +0.400 to +0.032 ns, and its global route had not converged after 80 minutes on three threads, so it was stopped and not kept (the same patch). With `u_timing_crossing` in its region (run 27), the band east of x 2,200 um was 80.8% full after the tree (run 25 without it: 97.4%), global routing had no overflow and the ECO's first pass was kept.
 - The descrambler follows our reading of the HDMI Specification 2.0b, section 6.1.2, whose full text is not available to the project. Public summaries give what is scrambled (active video, data islands, guard bands and most control periods), the 8-character unscrambled control period and one synchronization period per field; how the key byte is applied to control characters and guard bands, where the source puts the unscrambled control period and how the receiver finds it are the project's reading (plan, `rx_descramble`, Scrambling), and the bench's source follows the same reading, so a source that reads the section differently is not shown to be decoded. After a receive reset or a loss of alignment or deskew, the stream is decoded again only from the next unscrambled control period, up to one field later. A guard band token inverted by the key can look like TERC4 code 8 (0x2CC) inside an island, so the end of an island also needs channel 0's TERC4 bit 3 set, which holds for a compliant source's trailing guard band; the scramble run crafts one packet boundary that looks so, and a receiver without that check fails it (`island_end_no_bit3` of `make test-bench-checks`).
 - The dithering-CTS test reads `MAUD` after each ACR packet as well as once per Mvid window. With reads once per window only, as the issue's input gives them, the mended RTL's mean came out 0.008 to 0.018 counts low depending on the start, against the old RTL's 0.028 to 0.060 in a model over all phases, too thin a gap for a check, because each ACR packet starts a Maud result that such reads never see (verification plan, maud_cts).
 - A whole-character slip is tested only at a line end, in a control period; slips inside active video or an island are not. Since every marker group is now checked after deskew, a source whose channels ever miss the deskew tolerance loses video for a flush and a new alignment where it used to carry on; no run of the bench showed a false loss.
 - The reset-race unit tests model the late clear as a forced value, not as netlist delays, and instantiate one of the four event crossings (all four are the same module).
 - `make proof-steer` runs the 12-task short set; the full set of 128 tasks has not been run since the read rule of `link_steer` changed.
-- The ECO reroutes every clock net with the trunk rule or a port in each pass (108 in run 21's pass), whether it changed them or not, so that extraction can order them; why the incremental router rewrites them was not found.
+- The ECO reroutes every clock net with the trunk rule or a port in each pass (108 in run 21's pass, 144 and 146 in run 27's two passes), whether it changed them or not, so that extraction can order them; why the incremental router rewrites them was not found.
 - Release 1.0 signs off run 21's block, whose stages up to detailed routing are run 20's, on RTL `c3b1993`. It does not contain the mends of issue 27. The project's own checks miss its tree stage's skew and channel contents, and the slack correlation, as listed above.
 - Of the mutant survivors, `rx_timing`'s `event_valid` without reset is proved equal in function mode, and the ACR crossing's inverted request synchronizer only for ACR changes at least 6 receive clocks apart; the mutant shows a second `ACR_CTS` 2 link clocks sooner, which no rule of the interface specification forbids. The `rx_pixel_align` survivor is proved to differ at its unit's ports only in one blank line start 7 receive clocks after a lock loss, and the `link_packer` survivor to act as the RTL with a line-start entry seen up to 2 link clocks later; that neither shows at the chip's ports is argued, not proved (verification plan, Mutants). The draw on the current RTL adds survivor 24, `rx_descramble_sync`'s channel 0 decode taking characters that are not control tokens as 0x354; it differs only where channel 0 leaves its period alone while channels 1 and 2 carry 0x354, which no compliant source sends, and this is argued, not proved. The bench's decoy kills the stronger form that takes every channel 0 character as 0x354.
 - The bench runs take 46 to 47 s together on the current RTL (12 runs), above the 40 s aim. The dithering-CTS step of the rate_start run adds 5.5 ms of simulated 4K60 (the run's wall time at -O0 goes from 20 to 113 s), and the flushes under full islands double the islands run; a profile puts about 90% of the time in the design's gated-clock evaluation (verification plan, Run time). `make ci` took 18 min on cores 12 to 14 of this machine on `05abd07`.
