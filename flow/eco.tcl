@@ -47,6 +47,7 @@ puts "eco: port budgets on the routed tree: worst slack setup [format %.3f [dict
 # sign-off holds register clock pins to 150 ps.
 set slow_clock_groups [slow_clock_pins 0.170]
 set slow_load_groups [eco_slow_loads]
+set slow_driver_nets [eco_slow_driver_nets]
 
 # The route report of the database this pass starts from: the detailed
 # route's for the first pass, the previous pass's for a later one
@@ -64,8 +65,20 @@ global_route -start_incremental
 # video3 SRAM in both passes and inserted nothing.
 set leaf_count [leaf_buffers $slow_clock_groups sg13g2_buf_8 100.0 eco_clkleaf "eco: clock leaf"]
 puts "eco: $leaf_count leaf buffers for register clock pins over 170 ps at the slow corner"
-set slew_count [leaf_buffers $slow_load_groups sg13g2_buf_4 100.0 eco_slewbuf "eco: slow load"]
-puts "eco: $slew_count buffers for load pins over their slew limit at the slow corner"
+# A net whose driver is over its slew limit as well gets its buffer beside
+# the driver: in run 27, u_packet/_3361_ (a221oi_1) drove 710 um of wire
+# round a crowded corner to one load 218 um away, and a buffer beside that
+# load left the wire on the driver (2.684 ns against 2.507 ns at sign-off).
+# With a buf_4 beside the driver instead, a trial on run 27's routed block
+# routed without violation, and its extraction, which reached only part of
+# 79 nets, read no slew violation. The flow has not run this rule yet.
+set slow_at_loads [dict create]
+foreach name [dict keys $slow_load_groups] {
+  if {$name ni $slow_driver_nets} { dict set slow_at_loads $name [dict get $slow_load_groups $name] }
+}
+set slew_count [leaf_buffers $slow_at_loads sg13g2_buf_4 100.0 eco_slewbuf "eco: slow load"]
+incr slew_count [eco_driver_buffers [lsort -unique $slow_driver_nets] sg13g2_buf_4 eco_drvbuf "eco: slow driver"]
+puts "eco: $slew_count buffers for nets with pins over their slew limit at the slow corner"
 
 # clk_link's early sinks delayed on the extracted wires (flow/clock_trim.tcl),
 # ahead of timing repair, which then sees the new clock arrivals

@@ -170,20 +170,55 @@ proc eco_split_loads {cell} {
   return $count
 }
 
-# Load pins over their slew limit at the slow corner, by net
-proc eco_slow_loads {} {
+# Pins of one direction over their slew limit at the slow corner
+proc eco_slew_pins {direction} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators -scenes slow -no_line_splits
   set text [sta::redirect_string_end]
-  set groups [dict create]
+  set pins {}
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line - name]} continue
     set pin [get_pins -quiet $name]
     if {![llength $pin]} { error "eco: slew violator $name is not a pin" }
-    if {[get_property $pin direction] ne "input"} continue
+    if {[get_property $pin direction] eq $direction} { lappend pins $pin }
+  }
+  return $pins
+}
+
+# Load pins over their slew limit at the slow corner, by net
+proc eco_slow_loads {} {
+  set groups [dict create]
+  foreach pin [eco_slew_pins input] {
     dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
   }
   return $groups
+}
+
+# Nets whose driver is itself over its slew limit at the slow corner
+proc eco_slow_driver_nets {} {
+  return [lmap pin [eco_slew_pins output] {get_full_name [get_nets -of_objects $pin]}]
+}
+
+# One buffer beside the driver of each net, taking all of the net's loads:
+# the long wire then hangs on the buffer, not on the weak driver
+proc eco_driver_buffers {nets cell prefix label} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  foreach name $nets {
+    set net [get_nets $name]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} { error "eco: $name has [llength $driver] drivers" }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+    if {!$found} { error "eco: no location for [get_full_name $driver]" }
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr count
+    insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location $location \
+      -buffer_name ${prefix}_buf_$count -net_name ${prefix}_net_$count
+    puts [format "%s: %s, driver %s, %d loads, buffer at %.1f %.1f um" $label $name [get_full_name $driver] \
+      [llength $loads] {*}$location]
+  }
+  return $count
 }
 
 # Antenna repair on the ECO's route, as the detailed route stage does it:

@@ -136,6 +136,13 @@ What failed or went unchecked
   ECO puts a slow-load buffer beside the loads, which leaves the long wire on the weak driver (2.684 ns at its
   output against the limit of 2.507 ns). A buffer beside the driver, or a stronger driver, would take the wire
   off it; neither was run.
+- A trial after the run, not in the flow (``run27/trial_driver_buffer.tcl`` and ``run27/trial_driver_buffer.txt``): on this run's
+  ``5_route.odb``, a buf_4 inserted beside ``u_packet/_3361_`` for the net's load (legalized at x 2,313.6 um,
+  y 83.2 um), the net's two wires destroyed and routed again incrementally; the detailed route ended without
+  violation in 7 minutes, and the extraction afterwards read no slew violation, setup +0.097 ns and hold
+  -0.235 ns, but reached only part of 79 nets, which the ECO would route again before reading it (so that
+  hold figure is not a result). ``flow/eco.tcl`` (the commit after this record) now puts the buffer beside
+  the driver whenever the driver is itself over its slew limit; no run has used it.
 - The ECO's second pass was stopped, not finished: whether it would have cleared the slew pins and routed clean
   is not known.
 - The stages up to detailed routing were not run in this clone: they are the trial's, with the equality of their

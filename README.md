@@ -115,7 +115,7 @@ The CI gate and `make check-pins` print their items too, but run without `known_
 
 ## Open items
 
-- Run 27, the block of the RTL of issue 27, does not sign off: one net, `u_packet/_0895_`, misses its slew limit at the slow corner (2.684 ns at its driver, `a221oi_1` at x 2,289 um in the south-east corner, against 2.507 ns). Its one load is 218 um away, but the route climbs to y 216 um and back on 710 um of Metal4 and Metal5. The ECO's slow-load buffer stands beside the load and leaves that wire on the weak driver; a buffer beside the driver, or a stronger driver, was not run. The ECO's second pass, which would have tried the net again, was stopped after 110 minutes in its detailed route (1 violation left in its last three iterations), so whether it would have cleared the net is not known. The views under `views/` are release 1.0's, so sign-off's rebuilt check also fails until a block that signs off has its views committed. Run 27's stages up to detailed routing are the databases of run 25's trial, run by the flow of `22d2579` with the region patch; their inputs were checked equal to `bc6298b`'s (`runs/run27.rst`), but no clean clone of `bc6298b` has run them. Run 26, a clean clone of `aa2d051`, whose region edge stood one site further east, placed differently and ended the tree stage at -2.182 ns, so the placement is sensitive to the region's edges.
+- Run 27, the block of the RTL of issue 27, does not sign off: one net, `u_packet/_0895_`, misses its slew limit at the slow corner (2.684 ns at its driver, `a221oi_1` at x 2,289 um in the south-east corner, against 2.507 ns). Its one load is 218 um away, but the route climbs to y 216 um and back on 710 um of Metal4 and Metal5. The ECO's slow-load buffer stands beside the load and leaves that wire on the weak driver. The ECO now puts the buffer beside the driver whenever the driver is itself over its slew limit (the commit after run 27's record); a trial of that on run 27's routed block routed without violation and read no slew violation, on an extraction that reached only part of 79 nets (`runs/run27.rst`), and no run of the flow has used it yet, so the current commit's ECO differs from run 27's (`bc6298b`). The ECO's second pass, which would have tried the net again, was stopped after 110 minutes in its detailed route (1 violation left in its last three iterations), so whether it would have cleared the net is not known. The views under `views/` are release 1.0's, so sign-off's rebuilt check also fails until a block that signs off has its views committed. Run 27's stages up to detailed routing are the databases of run 25's trial, run by the flow of `22d2579` with the region patch; their inputs were checked equal to `bc6298b`'s (`runs/run27.rst`), but no clean clone of `bc6298b` has run them. Run 26, a clean clone of `aa2d051`, whose region edge stood one site further east, placed differently and ended the tree stage at -2.182 ns, so the placement is sensitive to the region's edges.
 - The clock check after the tree reads clk_link's skew on placement estimates at 0.676 ns at the slow corner in run 27 (listed as `clock_tree_cts:skew/clk_link/slow`). On the routed block the estimates miss the wires that go round the SRAM rows: before the ECO run 27 read 0.820 ns, with `u_steer`'s gated groups south of the east SRAM column fed across three SRAM rows from channel A. The ECO's trim delays the early sinks and the routed block passes (0.572 ns), but it cannot make late sinks earlier, so the insertion delay stays with the late branches (2.676 ns against 2.7 ns). Release 1.0's block (run 21) missed the same check by 0.019 ns (0.619 ns) and its routed tree passed (0.432 ns).
 - The floorplan check finds 37 cells in run 27's channels that the plan does not put there (runs 20 and 21: 26, run 19: 22): audio FIFO capture gates, long-wire repeaters and repair buffers. Soft blockages do not keep them out, and an exclusive region over each channel (run 15's trial) failed detailed placement's site check for 94 of the channel's own cells (listed as `floorplan:channels`).
 - The CI gate's floorplan check on global placement, which is not legalized yet, finds on the current RTL, outline and region 25 cells in the SRAMs' pin halos (18 repair buffers, 7 capture clock gates of `u_video_fifo` and one flop of `u_descramble1`) and 6 cells in the channels (listed as `floorplan_global_place:halos` and `floorplan_global_place:channels`, from the global placement of run 25's trial, which is run 27's and which CI repeats at twelve threads). Legalization moves them out of the halos; the final block's channel content is the item above.
