@@ -326,7 +326,8 @@ by a reset, never by a read or a write, so the controller works with the
 difference between two reads. ``PACKETS_DROPPED`` counts an audio sample
 packet or InfoFrame that found the three staging slots of its queue taken, or
 that lost a sample group or its entry because the FIFO towards the link was
-full, once per packet. Up to five audio packets with four samples or four
+full, once per packet. Up to five audio packets with four samples (four when
+the first arrives in the first three receive clocks after a flush) or four
 InfoFrames in a row fit, while an HDMI data island can carry up to 18
 packets. Packets that arrive during a flush are ignored and not counted. The
 count lives in the receive domain, so ``rst_rx_n`` clears it and a
@@ -364,16 +365,20 @@ scrambled, video, island, guard band and control characters alike, except the 8
 characters of the unscrambled control period (UCP) that the source sends once per
 field. The receiver takes as the UCP 8 characters in a row with control tokens on
 all channels, one token throughout on channel 0 and CTL 00 on channels 1 and 2,
-and loads the seeds for the character after them. The full text of the section
-is not available to the project, so where public summaries of it are silent
-(how each kind of character is scrambled, where the UCP lies and how it is
-found) the rule is the project's reading, given in the design plan
-(rx_descramble, Scrambling). After a receive reset or a loss of alignment or
-deskew, the stream is decoded again from the next UCP, up to one field later.
+and loads the seeds for the character after them. HSYNC and VSYNC must not
+change within the UCP, so the HSYNC pulse that starts with VSYNC must last at
+least 8 characters. The full text of the section is not available to the
+project, so where public summaries of it are silent (how each kind of character
+is scrambled, where the UCP lies and how it is found) the rule is the project's
+reading, given in the design plan (rx_descramble, Scrambling). After a receive
+reset or a loss of alignment or deskew, the stream is decoded again from the
+next UCP, up to one field later.
 
 ``HDMI_DESCRAMBLE`` is taken into the receive domain through a two-flop
-synchronizer, so it takes effect 2 to 3 receive clocks after the write. The
-other fields take effect at the edge that ends the register write.
+synchronizer, so it takes effect 2 to 3 receive clocks after the write. A
+change of ``HDMI_DESCRAMBLE``, or a source that starts or stops scrambling, can
+garble the stream until the next UCP. The other fields take effect at the edge
+that ends the register write.
 
 ``STATUS`` (0x03)
 ~~~~~~~~~~~~~~~~~

@@ -35,7 +35,9 @@ be decoded:
 * The UCP is sent once per field, as the 8 characters that start with the first
   character of active VSYNC. They are control tokens on all channels, channel 0
   carries its plain {VSYNC, HSYNC}, and channels 1 and 2 carry CTL 00 (0x354).
-  No preamble, guard band or island overlaps it.
+  No preamble, guard band or island overlaps it. HSYNC and VSYNC must not
+  change within the UCP, so the HSYNC pulse that starts with VSYNC must last at
+  least 8 characters.
 * Every LFSR is loaded with its seed for the character after the UCP, which
   takes byte 0xFF.
 * The receiver's rule for finding the UCP (Synchronization, below).
@@ -107,8 +109,8 @@ which one is meant, and the readings that it does not use do not matter.
 
 When enable is low the outputs are the inputs and the guard band flags are taken
 from the received codes. The LFSR is still reloaded and advanced, so turning
-enable on takes effect at once if a UCP has passed since the stream became
-valid.
+enable on takes effect at once if a UCP of a scrambled stream has passed since
+the stream became valid.
 
 A word can use up to 8 bytes, which is 64 LFSR steps a clock. Instead of chaining
 the steps, the unit uses constant XOR maps of the LFSR register: the state after m
