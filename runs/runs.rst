@@ -286,3 +286,13 @@ One row per flow run that decided something. Figures are from the slow corner (1
      - no violation
      - 1,546,584
      - ``run27.rst``
+   * - 28
+     - ``48fd347`` (``make signoff`` of ``432a781`` in run 27's clone and build, from run 27's detailed route)
+     - sign-off, SIGNOFF FAIL on rebuilt only (views of release 1.0 at the time); both ECO passes kept, the slew net mended by a buffer beside its driver; clock check on the routed block passes (2.648 / 0.573 ns)
+     - +0.103 (tree), -0.831 (global route), +0.195 (sign-off)
+     - 0.000 (sign-off)
+     - +0.043 (sign-off, fast)
+     - 0
+     - no violation
+     - 1,546,801
+     - ``run28.rst``
