@@ -57,6 +57,21 @@ figures in ``run28/signoff.csv``).
   gatesim (24 of 24), bench (16 of 16), mutants (survivors 11, 16, 24 and 29, and 95 in control), coverage,
   power (84.8 mW) and ir (0.158% on VSS, 0.152% on VDD, ``run28/ir.txt``) pass.
 
+Release
+-------
+
+With run 28's views and ``runs/signoff.csv`` committed (``abdc79f``), ``signoff run signoff/h2dp.toml
+--release`` ran in a fresh clone of ``abdc79f`` whose lock was compared, with its build folder linked to this
+run's, on cores 0 to 11 from 14:44 to 15:11 UTC (``run28/release_summary.txt``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS h2dp: 31 passed; not applicable: frozen, levels, faults
+
+``abdc79f`` is tagged ``v1.1``. The integration tables (``make integration-tables``) were generated again from
+this run's views, clock check and sign-off drop analysis.
+
 The layout
 ----------
 

@@ -288,7 +288,7 @@ One row per flow run that decided something. Figures are from the slow corner (1
      - ``run27.rst``
    * - 28
      - ``48fd347`` (``make signoff`` of ``432a781`` in run 27's clone and build, from run 27's detailed route)
-     - sign-off, SIGNOFF FAIL on rebuilt only (views of release 1.0 at the time); both ECO passes kept, the slew net mended by a buffer beside its driver; clock check on the routed block passes (2.648 / 0.573 ns)
+     - sign-off, SIGNOFF FAIL on rebuilt only (views of release 1.0 at the time), then SIGNOFF PASS with ``--release`` on ``abdc79f`` (release 1.1); both ECO passes kept, the slew net mended by a buffer beside its driver; clock check on the routed block passes (2.648 / 0.573 ns)
      - +0.103 (tree), -0.831 (global route), +0.195 (sign-off)
      - 0.000 (sign-off)
      - +0.043 (sign-off, fast)

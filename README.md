@@ -2,30 +2,31 @@
 
 muntin-h2dp is the HDMI 2.0 to DisplayPort 1.2 datapath of a single-chip adapter. It aligns, deskews, decodes and descrambles the three TMDS channels of an HDMI receive PHY (eight characters per channel per 75 MHz receive clock), carries pixels, audio samples and InfoFrames through eight two-port SRAMs into the 135 MHz link clock, and drives four DisplayPort SST lanes (sixteen 8b/10b symbols per clock) with MSA, SDPs and transfer units sized from the measured Mvid. It is hardened on IHP SG13G2 with OpenROAD-flow-scripts.
 
-**Status: release 1.0 is signed off on the RTL of issue 22; the RTL of issue 27 has a routed block (run 27) that is not signed off.** Release 1.0 (`v1.0`, `f37d96e`) is run 21's block of RTL `c3b1993`: `signoff run signoff/h2dp.toml --release` on it, from a fresh clone with the lock compared, gave SIGNOFF PASS with 31 checks passing and frozen, levels and faults not applicable (`runs/run21/release_summary.txt`). Issue 27 then changed the RTL (`48fd347`): HDMI 2.0 descrambling of the whole stream, drains that wait for the FIFO's write side after a flush, and the Maud remainder carried into a new CTS below it. Its function checks pass: the bench (16 of 16 items, 12 runs), coverage (98.96% of lines, 97.88% of branches), mutants (26 of 30 caught and 1 proved equivalent, 19 of 20 in control), the 12 broken copies of `make test-bench-checks`, both reset-race unit tests and `make ci`.
+**Status: release 1.1 is signed off on the RTL of issue 27 (run 28); release 1.0 was the RTL of issue 22.** Release 1.1 (`v1.1`, `abdc79f`) is run 28's block of RTL `48fd347`: `signoff run signoff/h2dp.toml --release` on it, from a fresh clone with the lock compared, gave SIGNOFF PASS with 31 checks passing and frozen, levels and faults not applicable (`runs/run28/release_summary.txt`). Issue 27 changed the RTL (`48fd347`): HDMI 2.0 descrambling of the whole stream, drains that wait for the FIFO's write side after a flush, and the Maud remainder carried into a new CTS below it. Its function checks pass: the bench (16 of 16 items, 12 runs), coverage (98.96% of lines, 97.88% of branches), mutants (26 of 30 caught and 1 proved equivalent, 19 of 20 in control), the 12 broken copies of `make test-bench-checks`, both reset-race unit tests and `make ci`. Release 1.0 (`v1.0`, `f37d96e`, run 21's block of RTL `c3b1993`) stays tagged; it does not contain these mends.
 
-Run 27 (`bc6298b`, `runs/run27.rst`) is the first routed block of this RTL. `u_timing_crossing` has an inclusive region over the north band for global placement, which keeps the band above the east SRAM column from filling up (global routing without overflow, where run 25 failed with GRT-0232), and the ECO delays clk_link's early sinks on the extracted wires, which brings the routed tree from 0.820 to 0.572 ns of skew. Its `make signoff` read **SIGNOFF FAIL**: 27 checks pass (slack: setup +0.040 ns, hold +0.026 ns; routing, antenna, drc, lvs, equiv, rtl, gatesim, bench, mutants, coverage, power, ir and the rest), and two fail. electrical fails on one net, `u_packet/_3361_/Y` to the ECO's slow-load buffer, at 2.684 ns of slew against 2.507 ns at the slow corner: the ECO put its buffer beside the load, 710 um of wire away from a weak driver. rebuilt fails because the views under `views/` are still release 1.0's. The ECO's second pass, which would have taken up that net again, was stopped after 110 minutes in its detailed route, and the block is its first pass's. Run 27's stages up to detailed routing are run 25's trial databases, whose inputs equal this commit's (checked as the record says). The table below, `runs/signoff.csv` and the hand-off views under `views/` are release 1.0's; run 27's figures are in its record and in the short table after it.
+Run 28 (`432a781`, `runs/run28.rst`) is the ECO and sign-off of run 27's detailed route with the ECO's driver-side slew buffer: `u_timing_crossing` has an inclusive region over the north band for global placement (global routing without overflow), the ECO delays clk_link's early sinks on the extracted wires (routed skew 0.573 ns), and a net whose driver is over its slew limit gets its buffer beside the driver, which mends run 27's one slew miss. Its own `make signoff` read SIGNOFF FAIL on rebuilt alone (28 checks pass), because the views under `views/` were still release 1.0's; `abdc79f` commits run 28's views and `runs/signoff.csv`, and the release run on it is the sign-off. Run 28's stages up to detailed routing are run 27's, which were run 25's trial databases with inputs checked equal to the flow's (`runs/run27.rst`); no clean clone of the current commit has run them.
 
-![Routed layout of run 27 with the eight SRAMs](runs/run27/layout.png)
+![Routed layout of run 28 with the eight SRAMs](runs/run28/layout.png)
 
-*Run 27, the routed 2,823.36 x 1,420.02 um die of the RTL of issue 27, not signed off (`u_video_fifo`, `u_steer`, `u_packer`, `u_pixel_align` and `u_timing_crossing` highlighted). Release 1.0's layout is `runs/run21/layout.png`.*
+*Run 28, the routed 2,823.36 x 1,420.02 um die of the RTL of issue 27, release 1.1 (`u_video_fifo`, `u_steer`, `u_packer`, `u_pixel_align` and `u_timing_crossing` highlighted). Release 1.0's layout is `runs/run21/layout.png`.*
 
 ## Targets and measured results
 
-Run 27, the current RTL (issue 27) on `bc6298b`, not signed off (record `runs/run27.rst`; sign-off figures from the `signoff run` inside its `make signoff`, `runs/run27/signoff_summary.txt` and `runs/run27/signoff.csv`):
+Release 1.1: run 28, the current RTL (issue 27), ECO and sign-off on `432a781` (record `runs/run28.rst`; sign-off figures from the `signoff run` inside its `make signoff`, `runs/run28/signoff_summary.txt`, `runs/run28/signoff.csv` and `runs/signoff.csv`; the release run's summary `runs/run28/release_summary.txt`):
 
-| Target | Specification | Run 27 | State |
+| Target | Specification | Run 28 | State |
 |---|---|---|---|
-| Setup, slow corner | 7.407 ns (clk_link) and 13.333 ns (clk_rx), 5% OCV | +0.040 ns (clk_rx, `u_packet/audio_read[1]` to `u_packet/aud_wr_data[15]`), clk_link +0.294 ns | met |
-| Hold, every corner | 50 ps uncertainty | +0.026 ns; clk_link +0.032 ns and clk_rx +0.041 ns at the fast corner | met |
-| Electrical limits | Liberty slew, 300 fF | one net over its slew limit at the slow corner: `u_packet/_3361_/Y` 2.684 ns and its load 2.685 ns against 2.507 ns; worst load 296.4 fF | **not met** |
-| clk_link insertion and skew | at most 2.7 ns and 0.6 ns | routed block 2.676 / 0.572 ns slow, 1.322 / 0.312 ns fast (after the tree 2.651 / 0.676 ns slow, listed) | met on the routed block |
-| Global-route overflow, routing, antennas | none | 0 overflow (Metal2 50.07%); no route or antenna violation | met |
+| Setup, slow corner | 7.407 ns (clk_link) and 13.333 ns (clk_rx), 5% OCV | +0.195 ns (clk_rx, `u_packet/audio_phase` to `u_packet/aud_wr_data[15]`), clk_link +0.423 ns | met |
+| Hold, every corner | 50 ps uncertainty | +0.043 ns (clk_rx at the fast corner), clk_link +0.052 ns | met |
+| Electrical limits | Liberty slew, 300 fF | 19 of 19 items pass | met |
+| clk_link insertion and skew | at most 2.7 ns and 0.6 ns | routed block 2.648 / 0.573 ns slow, 1.323 / 0.339 ns fast (after the tree 2.651 / 0.676 ns slow, listed) | met on the routed block |
+| Global-route overflow, routing, antennas | none | 0 overflow (Metal2 50.07%, run 27's global route); no route or antenna violation | met |
 | DRC and LVS | no marker, every pin on its net | pass (main rules; density and extra rules not run) | met on the main rules |
 | Die area | at most 4,016,000 um2 | 2,823.36 x 1,420.02 um, 4,009,198 um2 | met |
-| Utilization | 52% | 53.7% after placement, 58.6% final | within 1.7 points |
-| Power, IR drop | workload; 3% per rail | 84.8 mW at the typical corner (release 1.0: 71.4 mW); 0.158% on VSS | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical (the net above) and rebuilt (views of release 1.0); 27 checks pass | **open** |
+| Utilization | 52% | 53.7% after placement, 58.6% final (80,164 cells, 1,546,801 um2 of standard cells) | within 1.7 points |
+| Power, IR drop | workload; 3% per rail | 84.8 mW at the typical corner (release 1.0: 71.4 mW); 0.158% on VSS, 0.152% on VDD | met |
+| Floorplan (project check) | only the plan's content in the SRAM channels | 37 other cells in the channels, listed; every other item passes | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` on `abdc79f`: 31 checks pass (lock, rebuilt and record among them), frozen, levels and faults not applicable. Run 28's own sign-off, before its views were committed, read SIGNOFF FAIL on rebuilt alone | met |
 
 The table that follows is release 1.0's, the layout of RTL `c3b1993` (issue 22). Figures come from run 21 (record `runs/run21.rst`), the ECO stage and sign-off of run 20's routed block, unless a row names another run; stage figures up to detailed routing are run 20's (`runs/run20.rst`). Sign-off figures come from the `signoff run` inside run 21, which also wrote `runs/signoff.csv`. The flow bring-up rows come from `make layer-rc`, `make slack-correlation` and `make margin-table` run on run 21's databases after its sign-off.
 
@@ -72,7 +73,7 @@ Review row O5 and the two weaknesses of the verification plan reopened the freez
 
 Five faults seen at the block's ports reopened it for `link_steer` (a false underflow when a line's last word is alone in the FIFO, `c405d2a`), `link_rate` (the stopped-clock watchdog and first Mvid window after a receive reset at a slow `clk_rx`, and the Maud remainder across a change of CTS, `a8382d1` and `f992999`), `sync_pulse` and `rx_packet` (combinations of flops that one reset clears reaching registers that it does not, `365bb6c`), and `rx_deskew` (a whole-character slip while locked, `29ccd7c`); each has a bench run or unit test that fails on the earlier RTL. Synthesis of `c3b1993` gives 64,869 cells with tie cells and port buffers, a core of 2,796.00 x 1,394.82 um and a die of 2,816.16 x 1,418.76 um (3,995,455 um2). Runs 20 and 21 are on this RTL.
 
-Issue 27 reopened it for three causes. `rx_descramble` now descrambles the whole HDMI 2.0 stream (video, islands, guard bands and control characters, with the LFSR advancing one byte a character) ahead of `rx_period`, and the new `rx_descramble_sync` finds the unscrambled control period and the seed point for the three channels. `word_fifo` tells `rx_packet` when its write side is open again after a flush, so that a packet arriving then waits instead of being dropped and counted. `link_rate` carries the Maud remainder into a new CTS whenever it is below it, which keeps the mean Maud exact when CTS dithers. Each has a test in the top-level testbench that fails on the earlier RTL and a broken copy in `make test-bench-checks`. Synthesis of `48fd347` gives 61,300 logic cells and 13,118 flops (scan flops, no ABC buffers), 2,057,700 um2 in all. At 52% that needs a die over the goal with the earlier 10.08 um margin round the core, so the margin is now 5.04 um: a core of 2,813.28 x 1,409.94 um in a die of 2,823.36 x 1,420.02 um (4,009,198 um2). Runs 22 to 27 are on this RTL.
+Issue 27 reopened it for three causes. `rx_descramble` now descrambles the whole HDMI 2.0 stream (video, islands, guard bands and control characters, with the LFSR advancing one byte a character) ahead of `rx_period`, and the new `rx_descramble_sync` finds the unscrambled control period and the seed point for the three channels. `word_fifo` tells `rx_packet` when its write side is open again after a flush, so that a packet arriving then waits instead of being dropped and counted. `link_rate` carries the Maud remainder into a new CTS whenever it is below it, which keeps the mean Maud exact when CTS dithers. Each has a test in the top-level testbench that fails on the earlier RTL and a broken copy in `make test-bench-checks`. Synthesis of `48fd347` gives 61,300 logic cells and 13,118 flops (scan flops, no ABC buffers), 2,057,700 um2 in all. At 52% that needs a die over the goal with the earlier 10.08 um margin round the core, so the margin is now 5.04 um: a core of 2,813.28 x 1,409.94 um in a die of 2,823.36 x 1,420.02 um (4,009,198 um2). Runs 22 to 28 are on this RTL.
 
 ## Layout of the repository
 
@@ -115,9 +116,9 @@ The CI gate and `make check-pins` print their items too, but run without `known_
 
 ## Open items
 
-- Run 27, the block of the RTL of issue 27, does not sign off: one net, `u_packet/_0895_`, misses its slew limit at the slow corner (2.684 ns at its driver, `a221oi_1` at x 2,289 um in the south-east corner, against 2.507 ns). Its one load is 218 um away, but the route climbs to y 216 um and back on 710 um of Metal4 and Metal5. The ECO's slow-load buffer stands beside the load and leaves that wire on the weak driver. The ECO now puts the buffer beside the driver whenever the driver is itself over its slew limit (the commit after run 27's record); a trial of that on run 27's routed block routed without violation and read no slew violation, on an extraction that reached only part of 79 nets (`runs/run27.rst`), and no run of the flow has used it yet, so the current commit's ECO differs from run 27's (`bc6298b`). The ECO's second pass, which would have tried the net again, was stopped after 110 minutes in its detailed route (1 violation left in its last three iterations), so whether it would have cleared the net is not known. The views under `views/` are release 1.0's, so sign-off's rebuilt check also fails until a block that signs off has its views committed. Run 27's stages up to detailed routing are the databases of run 25's trial, run by the flow of `22d2579` with the region patch; their inputs were checked equal to `bc6298b`'s (`runs/run27.rst`), but no clean clone of `bc6298b` has run them. Run 26, a clean clone of `aa2d051`, whose region edge stood one site further east, placed differently and ended the tree stage at -2.182 ns, so the placement is sensitive to the region's edges.
-- The clock check after the tree reads clk_link's skew on placement estimates at 0.676 ns at the slow corner in run 27 (listed as `clock_tree_cts:skew/clk_link/slow`). On the routed block the estimates miss the wires that go round the SRAM rows: before the ECO run 27 read 0.820 ns, with `u_steer`'s gated groups south of the east SRAM column fed across three SRAM rows from channel A. The ECO's trim delays the early sinks and the routed block passes (0.572 ns), but it cannot make late sinks earlier, so the insertion delay stays with the late branches (2.676 ns against 2.7 ns). Release 1.0's block (run 21) missed the same check by 0.019 ns (0.619 ns) and its routed tree passed (0.432 ns).
-- The floorplan check finds 37 cells in run 27's channels that the plan does not put there (runs 20 and 21: 26, run 19: 22): audio FIFO capture gates, long-wire repeaters and repair buffers. Soft blockages do not keep them out, and an exclusive region over each channel (run 15's trial) failed detailed placement's site check for 94 of the channel's own cells (listed as `floorplan:channels`).
+- Run 28's stages up to detailed routing are run 27's, which are the databases of run 25's trial, run by the flow of `22d2579` with the region patch; their inputs were checked equal to `bc6298b`'s (`runs/run27.rst`), and only the ECO's scripts, records and documents changed up to `432a781`, but no clean clone of the current commit has run the whole flow. Run 26, a clean clone of `aa2d051`, whose region edge stood one site further east, placed differently and ended the tree stage at -2.182 ns, so the placement is sensitive to the region's edges. Run 27's slew miss (`u_packet/_0895_`, a weak driver in the south-east corner on 710 um of wire) is mended in run 28 by the ECO's buffer beside the driver; that setup at `u_packet/aud_wr_data[15]` then needed the ECO's second pass (-0.171 to +0.126 ns on the ECO's extraction, +0.195 ns at sign-off) shows that the clk_rx path through that corner has little room.
+- The clock check after the tree reads clk_link's skew on placement estimates at 0.676 ns at the slow corner in run 27 (listed as `clock_tree_cts:skew/clk_link/slow`). On the routed block the estimates miss the wires that go round the SRAM rows: before the ECO run 27 read 0.820 ns, with `u_steer`'s gated groups south of the east SRAM column fed across three SRAM rows from channel A. The ECO's trim delays the early sinks and the routed block passes (run 28: 0.573 ns), but it cannot make late sinks earlier, so the insertion delay stays with the late branches (run 28: 2.648 ns against 2.7 ns). Release 1.0's block (run 21) missed the same check by 0.019 ns (0.619 ns) and its routed tree passed (0.432 ns).
+- The floorplan check finds 37 cells in run 27's and run 28's channels that the plan does not put there (runs 20 and 21: 26, run 19: 22): audio FIFO capture gates, long-wire repeaters and repair buffers. Soft blockages do not keep them out, and an exclusive region over each channel (run 15's trial) failed detailed placement's site check for 94 of the channel's own cells (listed as `floorplan:channels`).
 - The CI gate's floorplan check on global placement, which is not legalized yet, finds on the current RTL, outline and region 25 cells in the SRAMs' pin halos (18 repair buffers, 7 capture clock gates of `u_video_fifo` and one flop of `u_descramble1`) and 6 cells in the channels (listed as `floorplan_global_place:halos` and `floorplan_global_place:channels`, from the global placement of run 25's trial, which is run 27's and which CI repeats at twelve threads). Legalization moves them out of the halos; the final block's channel content is the item above.
 - Slack correlation at global route: 74 of the 100 worst clk_link endpoints read more than 0.37 ns better at sign-off in run 21 (run 19: 59; listed as `slack_correlation:endpoints/clk_link`). The global-route estimate routes each net between the centres of its global-route cells, so short nets read long (run 14: 7.70 m of global routes against 6.05 m routed). The Steiner estimate on run 15's database reads 1 of 100 beyond, but the ORFS stage script repairs on the global-route estimate. The estimate is pessimistic on average (+0.436 ns), so it costs margin and area more than it hides misses.
 - Sign-off's rtl check failed on runs 18 and 19 and passes on runs 20, 21 and 27. Trials on run 19's databases (`runs/rtl_check_trials.rst`) show that its pairing of registers that synthesis merged or re-encoded changes with incidental netlist structure: one swap of two equal inputs of a `nand3` in `u_packet` turns a passing tree database into a failing one. A later run can therefore fail it with no change of function; such a miss would be a weakness of the check and would be listed as a `tool:` row.
@@ -127,8 +128,8 @@ The CI gate and `make check-pins` print their items too, but run without `known_
 - A whole-character slip is tested only at a line end, in a control period; slips inside active video or an island are not. Since every marker group is now checked after deskew, a source whose channels ever miss the deskew tolerance loses video for a flush and a new alignment where it used to carry on; no run of the bench showed a false loss.
 - The reset-race unit tests model the late clear as a forced value, not as netlist delays, and instantiate one of the four event crossings (all four are the same module).
 - `make proof-steer` runs the 12-task short set; the full set of 128 tasks has not been run since the read rule of `link_steer` changed.
-- The ECO reroutes every clock net with the trunk rule or a port in each pass (108 in run 21's pass, 144 and 146 in run 27's two passes), whether it changed them or not, so that extraction can order them; why the incremental router rewrites them was not found.
-- Release 1.0 signs off run 21's block, whose stages up to detailed routing are run 20's, on RTL `c3b1993`. It does not contain the mends of issue 27. The project's own checks miss its tree stage's skew and channel contents, and the slack correlation, as listed above.
+- The ECO reroutes every clock net with the trunk rule or a port in each pass (108 in run 21's pass, 144 and 146 in run 27's two passes, 144 and 107 in run 28's), whether it changed them or not, so that extraction can order them; why the incremental router rewrites them was not found.
+- Release 1.1 signs off run 28's block on RTL `48fd347`; release 1.0 signed off run 21's block, whose stages up to detailed routing are run 20's, on RTL `c3b1993`, without the mends of issue 27. The project's own checks miss the tree stage's skew and the channel contents, and the slack correlation, as listed above.
 - Of the mutant survivors, `rx_timing`'s `event_valid` without reset is proved equal in function mode, and the ACR crossing's inverted request synchronizer only for ACR changes at least 6 receive clocks apart; the mutant shows a second `ACR_CTS` 2 link clocks sooner, which no rule of the interface specification forbids. The `rx_pixel_align` survivor is proved to differ at its unit's ports only in one blank line start 7 receive clocks after a lock loss, and the `link_packer` survivor to act as the RTL with a line-start entry seen up to 2 link clocks later; that neither shows at the chip's ports is argued, not proved (verification plan, Mutants). The draw on the current RTL adds survivor 24, `rx_descramble_sync`'s channel 0 decode taking characters that are not control tokens as 0x354; it differs only where channel 0 leaves its period alone while channels 1 and 2 carry 0x354, which no compliant source sends, and this is argued, not proved. The bench's decoy kills the stronger form that takes every channel 0 character as 0x354.
 - The bench runs take 46 to 47 s together on the current RTL (12 runs), above the 40 s aim. The dithering-CTS step of the rate_start run adds 5.5 ms of simulated 4K60 (the run's wall time at -O0 goes from 20 to 113 s), and the flushes under full islands double the islands run; a profile puts about 90% of the time in the design's gated-clock evaluation (verification plan, Run time). `make ci` took 18 min on cores 12 to 14 of this machine on `05abd07`.
 - `make test-eco-checks` was last run whole beside run 15 (4 h 18 min on two threads), before the ECO's acceptance rule of `77ac72e` and its bounded retry, and not since.
