@@ -32,7 +32,7 @@ include scripts/correlation.mk
 include scripts/formal.mk
 
 .PHONY: all ci platform platform-doc synth floorplan place cts grt grt-trial route eco final build-views views power-sources signoff \
-  integration-tables check-floorplan check-clock check-pins test-checks test-eco-checks test-bench-checks test-event-reset test-fifo-reset ci-flow \
+  integration-tables check-floorplan check-clock check-pins antenna-gds test-antenna-check test-checks test-eco-checks test-bench-checks test-event-reset test-fifo-reset ci-flow \
   early clean-flow
 
 # Platform copy
@@ -138,7 +138,7 @@ route: grt
 # ECO stage left was written by the router.
 ECO_DIR := $(BUILD)/eco
 ECO_PASSES ?= 2
-ECO_INPUTS := flow/eco.tcl flow/eco_procs.tcl flow/leaf_buffers.tcl flow/clock_trim.tcl
+ECO_INPUTS := flow/eco.tcl flow/eco_procs.tcl flow/leaf_buffers.tcl flow/clock_trim.tcl flow/macro_diodes.tcl
 eco: route
 	mkdir -p $(ECO_DIR)
 	if [ ! -f $(ECO_DIR)/output.sha1 ] || [ "$$(sha1sum < $(RESULTS)/5_route.odb)" != "$$(cat $(ECO_DIR)/output.sha1)" ]; then \
@@ -239,6 +239,35 @@ integration-tables:
 	  --ir $(INTEGRATION_IR) --run "$(INTEGRATION_RUN)" --database "$(INTEGRATION_DB)" \
 	  $(if $(INTEGRATION_RELEASE),--release) --out doc/integration_tables.inc
 
+# Antenna rules on the final GDS, with the metal and gates inside the SRAMs,
+# by a copy of the kit's deck that counts a diffusion only from the layer that
+# joins it (scripts/antenna_gds.py); about half an hour on the block
+ANTENNA_GDS ?= $(FINAL_DIR)/6_final.gds
+ANTENNA_DIR ?= $(FINAL_DIR)/antenna
+ANTENNA_THREADS ?= 4
+PYTHON_KLAYOUT ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),/opt/eda/bin/python)
+antenna-gds:
+	taskset -c $(FLOW_CORES) $(PYTHON) scripts/antenna_gds.py --gds $(ANTENNA_GDS) --top h2dp_top \
+	  --out $(ANTENNA_DIR) --threads $(ANTENNA_THREADS)
+
+# The antenna check must fail on a gate with a Metal1 plate of 300 times its
+# area and pass at 50 times, in layouts that scripts/antenna_case.py writes
+test-antenna-check:
+	mkdir -p $(TESTS)/antenna
+	for ratio in 300 50; do \
+	  $(PYTHON_KLAYOUT) scripts/antenna_case.py --ratio $$ratio --out $(TESTS)/antenna/case_$$ratio.gds || exit 1; \
+	done
+	! $(PYTHON) scripts/antenna_gds.py --gds $(TESTS)/antenna/case_300.gds --top antenna_case \
+	  --out $(TESTS)/antenna/ratio_300 --threads 1 > $(TESTS)/antenna/ratio_300.txt
+	grep -E "^item Ant.b_Metal1 FAIL 1 markers, worst first: \(0.9, 0\) ratio 300.0$$" $(TESTS)/antenna/ratio_300.txt
+	grep -E "^items 31$$" $(TESTS)/antenna/ratio_300.txt
+	$(PYTHON) scripts/antenna_gds.py --gds $(TESTS)/antenna/case_50.gds --top antenna_case \
+	  --out $(TESTS)/antenna/ratio_50 --threads 1 > $(TESTS)/antenna/ratio_50.txt
+	test "$$(grep -c ' PASS 0 markers$$' $(TESTS)/antenna/ratio_50.txt)" -eq 31
+	! $(PYTHON) scripts/antenna_gds.py --gds $(TESTS)/antenna/no_such.gds --top antenna_case \
+	  --out $(TESTS)/antenna/missing --threads 1
+	@echo "test-antenna-check: the antenna check failed on its bad input and passed on the good one"
+
 # Project checks
 PINS_LEF ?= $(VIEWS_DIR)/h2dp_top.lef
 check-pins:
@@ -286,6 +315,7 @@ signoff: final power-sources
 	scripts/known_miss.sh clock_tree $(MAKE) check-clock CLOCK_ODB=$(FINAL_DIR)/6_final.odb CLOCK_DIR=$(FINAL_DIR) \
 	  || status=1; \
 	scripts/known_miss.sh floorplan $(MAKE) check-floorplan PLACED_ODB=$(FINAL_DIR)/6_final.odb || status=1; \
+	scripts/known_miss.sh antenna_gds $(MAKE) antenna-gds || status=1; \
 	wait $$signoff_pid || status=1; \
 	cat $(SIGNOFF_LOG); \
 	exit $$status
@@ -376,6 +406,7 @@ test-checks:
 	! scripts/recorded_status.sh $(TESTS)/failed.status
 	echo 0 > $(TESTS)/passed.status
 	! scripts/recorded_status.sh $(TESTS)/passed.status $(TESTS)/no_such.txt
+	$(MAKE) test-antenna-check
 	@echo "test-checks: every check failed on its bad input"
 
 # The ECO's result checks must reroute the nets that extraction reaches only in

@@ -81,6 +81,7 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_global_route.tcl
 
 # Detailed route
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -114,6 +114,13 @@ foreach inst [$block getInsts] {
 puts "eco: [dict size $hold_cells] cells added by hold repair"
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Diodes for the SRAM pins and SRAM-driven gates of nets that the repairs
+# above made (flow/macro_diodes.tcl); they are new cells, legalized and
+# routed below like the buffers
+source $::env(PROJECT_DIR)/flow/plan.tcl
+source $::env(PROJECT_DIR)/flow/macro_diodes.tcl
+puts "eco: [macro_pin_diodes sg13g2_antennanp $plan::pin_halo 30.0] SRAM pin diodes added"
+
 # The u_pixel_align region is lifted: detailed placement keeps every cell
 # outside its group out of the region, and the cells that repair adds join
 # no group, so they were legalized to the region's edge (up to 390 um from

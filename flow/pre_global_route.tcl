@@ -1,4 +1,5 @@
-# Global route: fanout repair, trunk rule on the clock trees, the stage margin
+# Global route: fanout repair, SRAM pin diodes, trunk rule on the clock
+# trees, the stage margin
 
 # Nets of thousands of loads (scan_en, the synchronized resets) are buffered
 # here on placement estimates. Left to the repair after global routing, each
@@ -7,7 +8,14 @@
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design -verbose -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+
+# Antenna diodes at the SRAMs' inputs and at the gates that their outputs
+# drive, before any wire (flow/macro_diodes.tcl)
+source $::env(PROJECT_DIR)/flow/plan.tcl
+source $::env(PROJECT_DIR)/flow/macro_diodes.tcl
+macro_pin_diodes sg13g2_antennanp $plan::pin_halo 30.0
 detailed_placement
+global_connect
 
 # Double width and spacing on the clock trunks: nets of the two main trees,
 # ahead of any clock gate, that feed clock buffers alone and span 300 um or
