@@ -419,6 +419,8 @@ The cell lists, as the set-up script writes them (``make platform-doc``):
 
 Corners are slow and fast in every stage and typical for power. The stage margins are in the budgets above, and the hooks of ``flow/config.mk`` do the rest: floorplan, macro and pin placement, the channel cells, the power grid, scan swap and stitching, the clock tree's repairs, the trunk rule, and the ECO on the routed block.
 
+Antennas at the SRAMs. OpenROAD's abstract of the SRAM holds only what its LEF states, so the router's antenna repair and ``check_antennas`` do not count the metal and gates inside it: a net into an SRAM input carries the macro's own wire and gates as well, and a gate that an SRAM output drives sees no driver diffusion until the layer on which the macro joins its driver. A layout without diodes there can pass sign-off's antenna check and still break the kit's rule in its GDS. Every SRAM input and every gate that an SRAM output drives therefore gets an ``sg13g2_antennanp`` beside it before any wire (``flow/macro_diodes.tcl``): the diode of an SRAM pin stands straight out from the pin's edge, just outside the 10 um pin halo, and joins the net on Metal1. The global-route hooks call it before routing and again after the stage's repair, and the ECO after its repairs, each time only for pins whose net has no diode within 30 um, so buffers put in later are covered too. ``make antenna-gds`` checks the final GDS with a copy of the kit's antenna deck, written at run time, that counts a diffusion only from the layer that joins it, with the metal and gates inside the SRAMs; ``make signoff`` runs it beside the other project checks.
+
 Scan and clock gating
 ---------------------
 

@@ -4,6 +4,8 @@ muntin-h2dp is the HDMI 2.0 to DisplayPort 1.2 datapath of a single-chip adapter
 
 **Status: release 1.1 is signed off on the RTL of issue 27 (run 28); release 1.0 was the RTL of issue 22.** Release 1.1 (`v1.1`, `abdc79f`) is run 28's block of RTL `48fd347`: `signoff run signoff/h2dp.toml --release` on it, from a fresh clone with the lock compared, gave SIGNOFF PASS with 31 checks passing and frozen, levels and faults not applicable (`runs/run28/release_summary.txt`). Issue 27 changed the RTL (`48fd347`): HDMI 2.0 descrambling of the whole stream, drains that wait for the FIFO's write side after a flush, and the Maud remainder carried into a new CTS below it. Its function checks pass: the bench (16 of 16 items, 12 runs), coverage (98.96% of lines, 97.88% of branches), mutants (26 of 30 caught and 1 proved equivalent, 19 of 20 in control), the 12 broken copies of `make test-bench-checks`, both reset-race unit tests and `make ci`. Release 1.0 (`v1.0`, `f37d96e`, run 21's block of RTL `c3b1993`) stays tagged; it does not contain these mends.
 
+**Release 1.1's GDS breaks the kit's antenna rule.** Counted with the metal and gates inside the SRAMs, which sign-off's antenna check does not see (it reads the SRAM's abstract, which holds only its LEF), a clean rebuild of `5c90f14` breaks it on one SRAM read address, `u_video_fifo/g_bank[4].u_sram/u_macro/B_ADDR[5]` (245 on Metal4 against 200, a figure reported for that rebuild, whose GDS is not kept here, so the project has not measured it); release 1.0's layout has the same unprotected SRAM pins and has not been measured. From `9559250` the flow puts an antenna diode beside every SRAM input and every gate that an SRAM output drives, and `make signoff` runs the project's GDS antenna check (`make antenna-gds`). Run 29 (`runs/run29.rst`), a clean run of that flow, reached detailed routing without overflow or route violation; on its detailed route, before the ECO, the GDS check finds no marker at any SRAM pin and two gate shapes of one register at 200.3 against 200. Its ECO had not finished when this was written, so no block with the diodes is signed off yet (Open items).
+
 Run 28 (`432a781`, `runs/run28.rst`) is the ECO and sign-off of run 27's detailed route with the ECO's driver-side slew buffer: `u_timing_crossing` has an inclusive region over the north band for global placement (global routing without overflow), the ECO delays clk_link's early sinks on the extracted wires (routed skew 0.573 ns), and a net whose driver is over its slew limit gets its buffer beside the driver, which mends run 27's one slew miss. Its own `make signoff` read SIGNOFF FAIL on rebuilt alone (28 checks pass), because the views under `views/` were still release 1.0's; `abdc79f` commits run 28's views and `runs/signoff.csv`, and the release run on it is the sign-off. Run 28's stages up to detailed routing are run 27's, which were run 25's trial databases with inputs checked equal to the flow's (`runs/run27.rst`); no clean clone of the current commit has run them.
 
 ![Routed layout of run 28 with the eight SRAMs](runs/run28/layout.png)
@@ -20,7 +22,7 @@ Release 1.1: run 28, the current RTL (issue 27), ECO and sign-off on `432a781` (
 | Hold, every corner | 50 ps uncertainty | +0.043 ns (clk_rx at the fast corner), clk_link +0.052 ns | met |
 | Electrical limits | Liberty slew, 300 fF | 19 of 19 items pass | met |
 | clk_link insertion and skew | at most 2.7 ns and 0.6 ns | routed block 2.648 / 0.573 ns slow, 1.323 / 0.339 ns fast (after the tree 2.651 / 0.676 ns slow, listed) | met on the routed block |
-| Global-route overflow, routing, antennas | none | 0 overflow (Metal2 50.07%, run 27's global route); no route or antenna violation | met |
+| Global-route overflow, routing, antennas | none | 0 overflow (Metal2 50.07%, run 27's global route); no route violation; sign-off's antenna check passes, but the GDS counted with the SRAMs' own metal breaks the rule at `u_video_fifo/g_bank[4].u_sram/u_macro/B_ADDR[5]` (245 against 200, reported for a clean rebuild of `5c90f14`, not measured here) | open: antenna |
 | DRC and LVS | no marker, every pin on its net | pass (main rules; density and extra rules not run) | met on the main rules |
 | Die area | at most 4,016,000 um2 | 2,823.36 x 1,420.02 um, 4,009,198 um2 | met |
 | Utilization | 52% | 53.7% after placement, 58.6% final (80,164 cells, 1,546,801 um2 of standard cells) | within 1.7 points |
@@ -109,13 +111,15 @@ Each project check prints one line for each of its items (`item NAME PASS` or `i
 | `scan_shift` | `chain/0` to `chain/7`, `netlist` |
 | `xcheck` | `cfg_req_ready`, `cfg_rsp_valid`, `cfg_rsp_first`, `cfg_rsp_last`, `cfg_irq` |
 | `slack_correlation` | `endpoints/clk_link` |
+| `antenna_gds` (final GDS) | one for each rule of the kit's antenna deck: `Ant.a`, `Ant.c`, `Ant.b_LAYER` and `Ant.e_LAYER` for Metal1 to TopMetal2, `Ant.d_VIA` and `Ant.f_VIA` for Via1 to TopVia2, `Ant.g`, `Ant.h`, `Ant.i`; and `klayout` when the deck's run fails |
 
 The CI gate and `make check-pins` print their items too, but run without `known_miss.sh`, so any failure of theirs fails. The ECO stage's recorded status (`eco_stage`) has no items and cannot be listed.
 
-`make signoff` rebuilds the block from a clean checkout to GDS (synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing, the ECO stage (clk_link's skew trim, then slew, load, setup and hold repair) in up to two passes, the second only while the first leaves a negative slack or a slew or capacitance violation, a rejected pass run once more with bounded legalization, fill and GDS; the ECO stage starts from the detailed route's result and reruns whenever that result or an ECO script changes), then runs the project's own checks (scan shift and X simulation of the final netlist, clock insertion and skew on the routed block, and floorplan) and `signoff run signoff/h2dp.toml` in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). It also writes the hand-off views under `build/h2dp/views`. The views under `views/` are run 21's, and sign-off's rebuilt check holds them to the views that a run builds, so a run whose block differs fails that check until its own views are committed with `make views` (the release procedure: `make signoff`, then `make views` and the commit, then `signoff run signoff/h2dp.toml --release`). `make views` writes the hand-off views of the final database in `VIEWS_FROM` (by default the block's own): GDS, netlist and the SPEF of each corner under `build/h2dp/views`, and the abstract LEF, the Liberty models of the slow, typical and fast corners and the SDC of each mode in `views/`, after `make check-pins` has compared the LEF's pins with the RTL ports and the pin plan. `make integration-tables` regenerates the layout tables of the integration notes (pin map, supply straps, clock insertion, port windows, static drop) from a run's LEF, clock reports and sign-off IR folder. `make test-checks` and `make test-gate-checks` show every project check failing on its bad input, `make test-bench-checks` shows the testbench's format-switch, drop-count, rate-range and ACR checks, the drop count after a flush, the mean Maud with a dithering CTS, and the descrambling of guard bands and of the character after the unscrambled control period failing on broken copies of the RTL and the bench, and `make test-correlation` does the same for the correlation scripts. `make layer-rc`, `make slack-correlation` and `make margin-table` compare the flow's estimates with extraction on a routed run (`CORRELATION_GRT_PARASITICS=placement` reads the global-route database with Steiner estimates), and `make layer-rc-fit` writes the fitted wire RC that the platform copy uses. `make proof-steer` runs the short set of the `link_steer` equivalence proof, and `make test-proof-steer` shows it failing on two broken copies. `make proof-pixel-align` proves `rx_pixel_align` equal cycle by cycle, from reset, to its module of commit `abaca28` (a Yosys miter with the clock gates modelled, ABC's pdr), and `make test-proof-pixel-align` shows it finding a counterexample on two broken copies. `make proof-link-rate` proves `link_rate` equal in the same way to its version with the window end decoded from the count (ABC's dprove on the same kind of miter), and `make test-proof-link-rate` shows it finding a counterexample on a broken copy. `make proof-mutants` proves four survivors of the mutant draw equal to the RTL under the conditions that the verification plan states, two of them only at their own unit's ports and with the difference that the proof allows (SBY with ABC's pdr), and `make test-proof-mutants` shows each proof finding a counterexample on its bad input. `make test-eco-checks` runs the ECO stage's result checks on a routed ECO that must fail them (run 8's, `ECO_BAD_ODB` and `ECO_BAD_SDC`); it passed as a whole beside run 15, in 4 h 18 min on two threads (`runs/run15/test_eco_checks.txt`). `build/` may be a link to a cache folder; everything in it is rebuilt from the committed files.
+`make signoff` rebuilds the block from a clean checkout to GDS (synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing, the ECO stage (clk_link's skew trim, then slew, load, setup and hold repair) in up to two passes, the second only while the first leaves a negative slack or a slew or capacitance violation, a rejected pass run once more with bounded legalization, fill and GDS; the ECO stage starts from the detailed route's result and reruns whenever that result or an ECO script changes), then runs the project's own checks (scan shift and X simulation of the final netlist, clock insertion and skew on the routed block, floorplan, and the antenna rules on the final GDS) and `signoff run signoff/h2dp.toml` in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). It also writes the hand-off views under `build/h2dp/views`. The views under `views/` are run 21's, and sign-off's rebuilt check holds them to the views that a run builds, so a run whose block differs fails that check until its own views are committed with `make views` (the release procedure: `make signoff`, then `make views` and the commit, then `signoff run signoff/h2dp.toml --release`). `make views` writes the hand-off views of the final database in `VIEWS_FROM` (by default the block's own): GDS, netlist and the SPEF of each corner under `build/h2dp/views`, and the abstract LEF, the Liberty models of the slow, typical and fast corners and the SDC of each mode in `views/`, after `make check-pins` has compared the LEF's pins with the RTL ports and the pin plan. `make integration-tables` regenerates the layout tables of the integration notes (pin map, supply straps, clock insertion, port windows, static drop) from a run's LEF, clock reports and sign-off IR folder. `make antenna-gds` checks a GDS (`ANTENNA_GDS`, by default the final one) against the kit's antenna rules with the metal and gates inside the SRAMs: it writes a copy of the kit's KLayout antenna deck under the build folder in which a diffusion (diode or driver) protects a gate only from the layer that joins it, as the process builds the layers one by one, where the kit's deck counts any diffusion that joins the net on any layer; it takes about 25 minutes on three threads. `make test-checks` and `make test-gate-checks` show every project check failing on its bad input (`make test-antenna-check`: a gate with a Metal1 plate of 300 times its area fails and one of 50 times passes), `make test-bench-checks` shows the testbench's format-switch, drop-count, rate-range and ACR checks, the drop count after a flush, the mean Maud with a dithering CTS, and the descrambling of guard bands and of the character after the unscrambled control period failing on broken copies of the RTL and the bench, and `make test-correlation` does the same for the correlation scripts. `make layer-rc`, `make slack-correlation` and `make margin-table` compare the flow's estimates with extraction on a routed run (`CORRELATION_GRT_PARASITICS=placement` reads the global-route database with Steiner estimates), and `make layer-rc-fit` writes the fitted wire RC that the platform copy uses. `make proof-steer` runs the short set of the `link_steer` equivalence proof, and `make test-proof-steer` shows it failing on two broken copies. `make proof-pixel-align` proves `rx_pixel_align` equal cycle by cycle, from reset, to its module of commit `abaca28` (a Yosys miter with the clock gates modelled, ABC's pdr), and `make test-proof-pixel-align` shows it finding a counterexample on two broken copies. `make proof-link-rate` proves `link_rate` equal in the same way to its version with the window end decoded from the count (ABC's dprove on the same kind of miter), and `make test-proof-link-rate` shows it finding a counterexample on a broken copy. `make proof-mutants` proves four survivors of the mutant draw equal to the RTL under the conditions that the verification plan states, two of them only at their own unit's ports and with the difference that the proof allows (SBY with ABC's pdr), and `make test-proof-mutants` shows each proof finding a counterexample on its bad input. `make test-eco-checks` runs the ECO stage's result checks on a routed ECO that must fail them (run 8's, `ECO_BAD_ODB` and `ECO_BAD_SDC`); it passed as a whole beside run 15, in 4 h 18 min on two threads (`runs/run15/test_eco_checks.txt`). `build/` may be a link to a cache folder; everything in it is rebuilt from the committed files.
 
 ## Open items
 
+- Antennas in the GDS. Sign-off's antenna check reads OpenROAD's abstract of the SRAM, which holds only its LEF, so it passes nets whose ratio breaks the kit's rule once the SRAM's own wire and gates are counted; the kit's own KLayout deck passes most of them too, because it counts a driver that only a higher metal joins. Release 1.1's layout, rebuilt from `5c90f14`, breaks the rule at `u_video_fifo/g_bank[4].u_sram/u_macro/B_ADDR[5]` (245 on Metal4 against 200, as reported for that rebuild; not measured here); releases 1.0 and 1.1 carry no SRAM pin diodes. The flow now adds them before global routing, after the global-route repair and in the ECO, and `make signoff` runs `make antenna-gds` on the final GDS. No final GDS of the new flow exists yet: run 29's ECO was still routing when this was written. On run 29's detailed route the check reads no marker at an SRAM pin and 200.3 at two gate shapes of `u_timing_crossing/held[28]`, on a net that the router's own check, on the LEF's model, passed; a ratio margin for the router's antenna repair has not been tried. In run 29's ECO, 47 of the 51 diodes that it added for new SRAM pin nets found no free site within 32 to 37 um of their pin, because the diodes of the first insertion fill the rows along the pin halos, and its detailed route converged far more slowly than run 28's.
 - Run 28's stages up to detailed routing are run 27's, which are the databases of run 25's trial, run by the flow of `22d2579` with the region patch; their inputs were checked equal to `bc6298b`'s (`runs/run27.rst`), and only the ECO's scripts, records and documents changed up to `432a781`, but no clean clone of the current commit has run the whole flow. Run 26, a clean clone of `aa2d051`, whose region edge stood one site further east, placed differently and ended the tree stage at -2.182 ns, so the placement is sensitive to the region's edges. Run 27's slew miss (`u_packet/_0895_`, a weak driver in the south-east corner on 710 um of wire) is mended in run 28 by the ECO's buffer beside the driver; that setup at `u_packet/aud_wr_data[15]` then needed the ECO's second pass (-0.171 to +0.126 ns on the ECO's extraction, +0.195 ns at sign-off) shows that the clk_rx path through that corner has little room.
 - The clock check after the tree reads clk_link's skew on placement estimates at 0.676 ns at the slow corner in run 27 (listed as `clock_tree_cts:skew/clk_link/slow`). On the routed block the estimates miss the wires that go round the SRAM rows: before the ECO run 27 read 0.820 ns, with `u_steer`'s gated groups south of the east SRAM column fed across three SRAM rows from channel A. The ECO's trim delays the early sinks and the routed block passes (run 28: 0.573 ns), but it cannot make late sinks earlier, so the insertion delay stays with the late branches (run 28: 2.648 ns against 2.7 ns). Release 1.0's block (run 21) missed the same check by 0.019 ns (0.619 ns) and its routed tree passed (0.432 ns).
 - The floorplan check finds 37 cells in run 27's and run 28's channels that the plan does not put there (runs 20 and 21: 26, run 19: 22): audio FIFO capture gates, long-wire repeaters and repair buffers. Soft blockages do not keep them out, and an exclusive region over each channel (run 15's trial) failed detailed placement's site check for 94 of the channel's own cells (listed as `floorplan:channels`).
