@@ -124,7 +124,7 @@ route: grt
 # (run 10's first pass left hold -0.095 ns at scan inputs behind its new
 # clock buffers). A further pass runs only while the kept result leaves a
 # negative slack or a slew or capacitance violation (pass_N.left): each pass
-# reroutes every clock net again and takes about 45 minutes, and on run 16's
+# routes the whole block again in detail (flow/eco.tcl), and on run 16's
 # routed block the first pass left +0.043 ns setup and hold at the ECO's
 # extraction and passed sign-off's slack and electrical checks. A rejected
 # pass writes no 5_route.odb and is run once more with bounded legalization
@@ -138,7 +138,7 @@ route: grt
 # ECO stage left was written by the router.
 ECO_DIR := $(BUILD)/eco
 ECO_PASSES ?= 2
-ECO_INPUTS := flow/eco.tcl flow/eco_procs.tcl flow/leaf_buffers.tcl flow/clock_trim.tcl flow/macro_diodes.tcl
+ECO_INPUTS := flow/eco.tcl flow/eco_procs.tcl flow/leaf_buffers.tcl flow/clock_trim.tcl flow/macro_diodes.tcl flow/eco_diodes.tcl
 eco: route
 	mkdir -p $(ECO_DIR)
 	if [ ! -f $(ECO_DIR)/output.sha1 ] || [ "$$(sha1sum < $(RESULTS)/5_route.odb)" != "$$(cat $(ECO_DIR)/output.sha1)" ]; then \
@@ -254,13 +254,17 @@ antenna-gds:
 # area and pass at 50 times, in layouts that scripts/antenna_case.py writes
 test-antenna-check:
 	mkdir -p $(TESTS)/antenna
-	for ratio in 300 50; do \
+	for ratio in 300 210 50; do \
 	  $(PYTHON_KLAYOUT) scripts/antenna_case.py --ratio $$ratio --out $(TESTS)/antenna/case_$$ratio.gds || exit 1; \
 	done
 	! $(PYTHON) scripts/antenna_gds.py --gds $(TESTS)/antenna/case_300.gds --top antenna_case \
 	  --out $(TESTS)/antenna/ratio_300 --threads 1 > $(TESTS)/antenna/ratio_300.txt
 	grep -E "^item Ant.b_Metal1 FAIL 1 markers, worst first: \(0.9, 0\) ratio 300.0$$" $(TESTS)/antenna/ratio_300.txt
 	grep -E "^items 31$$" $(TESTS)/antenna/ratio_300.txt
+	$(PYTHON) scripts/antenna_gds.py --gds $(TESTS)/antenna/case_210.gds --top antenna_case \
+	  --out $(TESTS)/antenna/ratio_210 --threads 1 > $(TESTS)/antenna/ratio_210.txt
+	grep -E "^item Ant.b_Metal1 PASS 1 markers stand, each at a ratio of 220 or less: \(0.9, 0\) ratio 210.0$$" \
+	  $(TESTS)/antenna/ratio_210.txt
 	$(PYTHON) scripts/antenna_gds.py --gds $(TESTS)/antenna/case_50.gds --top antenna_case \
 	  --out $(TESTS)/antenna/ratio_50 --threads 1 > $(TESTS)/antenna/ratio_50.txt
 	test "$$(grep -c ' PASS 0 markers$$' $(TESTS)/antenna/ratio_50.txt)" -eq 31

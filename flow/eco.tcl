@@ -1,8 +1,8 @@
 # ECO on the routed database: setup and hold repair on extracted parasitics
 #
 # Reads 5_route_pre_eco.odb, repairs with OpenRCX parasitics, legalizes only
-# the new and resized cells, reroutes the nets whose pins changed or moved,
-# and writes 5_route.odb for the finishing stage.
+# the new and resized cells, routes the changed nets globally and the whole
+# block again in detail, and writes 5_route.odb for the finishing stage.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 # The placement stage's constraints have port budgets without a reference
@@ -119,7 +119,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 # routed below like the buffers
 source $::env(PROJECT_DIR)/flow/plan.tcl
 source $::env(PROJECT_DIR)/flow/macro_diodes.tcl
+source $::env(PROJECT_DIR)/flow/eco_diodes.tcl
+set before_diodes [dict create]
+foreach inst [$block getInsts] { dict set before_diodes [$inst getName] 1 }
 puts "eco: [macro_pin_diodes sg13g2_antennanp $plan::pin_halo 30.0] SRAM pin diodes added"
+set new_diodes {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before_diodes [$inst getName]]} { lappend new_diodes [$inst getName] }
+}
+puts "eco: [eco_reuse_macro_diodes sg13g2_antennanp $new_diodes 30.0] of them replaced by diodes that their nets no longer need"
 
 # The u_pixel_align region is lifted: detailed placement keeps every cell
 # outside its group out of the region, and the cells that repair adds join
@@ -253,7 +261,8 @@ for {set round 1} {1} {incr round} {
   puts "eco: round $round: [llength $dropped] hold buffers dropped ([lrange $dropped 0 9])"
 }
 
-# Nets on any cell that is new, moved or resized lose their detailed wires
+# Nets on any cell that is new, moved or resized, which the incremental
+# global route routes again
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -263,8 +272,8 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
 }
-# and so do nets whose pins changed without a cell moving: pin swaps, and
-# loads taken over by a new buffer
+# and nets whose pins changed without a cell moving: pin swaps, and loads
+# taken over by a new buffer
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
@@ -273,104 +282,36 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-# and so do signal nets that the router left with violations (run 8 ended
-# its route with four Metal4 and Metal5 shorts to the supplies on one net)
-if {[file exists $route_drc]} {
-  set handle [open $route_drc]
-  foreach line [split [read $handle] "\n"] {
-    if {![regexp {^\s*srcs:(.*)$} $line - sources]} continue
-    foreach source [split [string trim $sources]] {
-      if {![regexp {^net:(.+)$} $source - name]} continue
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      puts "eco: $name has a violation of the route, rerouted"
-      dict set touched $name $net
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-  }
-  close $handle
-}
-# and so do the nets with double-width wires (the trunk rule and the clock
-# ports). The incremental router rewrites such wires of untouched neighbours
-# so that extraction cannot order them or reach all their loads: in run 13's
-# trial, a reroute near the clock ports left clk_link and clk_rx unordered,
-# and their reroute left 28 trunk nets partly reached even with the rule
-# taken off first. Routed in the same pass as the changes, they stay whole.
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
-  if {[$net getNonDefaultRule] eq "NULL" && ![llength [$net getBTerms]]} continue
-  if {[$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL"} continue
-  dict set touched [$net getName] $net
-}
-puts "eco: [dict size $touched] nets to reroute"
+puts "eco: [dict size $touched] nets whose pins changed or moved"
 set touched_clocks [lmap net [dict values $touched] {
   if {[$net getSigType] ne "CLOCK"} continue
   $net getName
 }]
 puts "eco: clock nets among them: [llength $touched_clocks] ([lrange $touched_clocks 0 9])"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
 
-# Wires the router cannot read
-# The router stops on DRT-1010 at a diagonal segment, and it reads a turn into
-# a point with its own extension (the zero extension at SRAM and port pin
-# edges, as extraction writes them) as one. Such nets are rerouted as well.
-set decoder [odb::dbWireDecoder]
-set misread 0
+# The detailed route starts again from no wire: the incremental global route
+# gives the changed nets new guides, and every other net keeps its guides
+# from the global-route stage. In run 29's first pass an incremental detailed
+# route of 1,612 nets among the kept wires took 30 iterations, about five
+# hours, on little more than one of twelve cores, and ended at 28 violations
+# in one spot of 26 by 22 um where the pass had pushed placed cells up to
+# 195 um; the route stage's full route of the same block took 36 minutes.
+# A full route also leaves no kept wire that extraction cannot read: the
+# incremental router rewrote double-width wires of untouched neighbours so
+# that extraction could not order them (run 13's trial), and the router
+# stops on DRT-1010 at a diagonal segment of a kept wire.
+set destroyed 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  $decoder begin $wire
-  set previous {}
-  set current {}
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
-        || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
-      set previous {}
-      set current {}
-      continue
-    }
-    if {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
-      set previous {}
-      continue
-    }
-    if {$op == $odb::dbWireDecoder_POINT} {
-      set point [$decoder getPoint]
-    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
-      set point [lrange [$decoder getPoint_ext] 0 1]
-    } else {
-      continue
-    }
-    if {$point eq $current} continue
-    if {$current ne {}} {
-      lassign $previous x0 y0
-      lassign $current x1 y1
-      lassign $point x2 y2
-      set diagonal [expr {$x1 != $x2 && $y1 != $y2}]
-      set turn [expr {$previous ne {} && ($x0 == $x1) != ($x1 == $x2)}]
-      if {$diagonal || ($turn && $op == $odb::dbWireDecoder_POINT_EXT)} {
-        dict set touched [$net getName] $net
-        odb::dbWire_destroy $wire
-        incr misread
-        break
-      }
-    }
-    set previous $current
-    set current $point
-  }
+  odb::dbWire_destroy $wire
+  incr destroyed
 }
-puts "eco: $misread nets with non-orthogonal wires rerouted"
+puts "eco: wires of $destroyed nets destroyed, the block is routed again on its guides"
 
 global_route -end_incremental
-if {[dict size $touched]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -droute_end_iter 30
-} else {
-  file copy -force $route_drc $::env(REPORTS_DIR)/5_eco_drc.rpt
-}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -droute_end_iter 30
 set antennas_left [eco_antennas 4]
 puts "eco: $antennas_left antenna violations after repair"
 filler_placement $::env(FILL_CELLS)

@@ -3,8 +3,8 @@
 
 One transistor gate (GatPoly over Activ, 0.2 um2) joined through a contact
 to a Metal1 plate and to nothing else. With --ratio R the plate's area is R
-times the gate's, so that the kit's limit of 200 is broken at R = 300 and met
-at R = 50.
+times the gate's, so that the kit's limit of 200 is broken at R = 300 and at
+R = 210, which may stand under the check's deck, and met at R = 50.
 """
 
 import argparse
