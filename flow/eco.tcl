@@ -116,13 +116,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Diodes for the SRAM pins and SRAM-driven gates of nets that the repairs
 # above made (flow/macro_diodes.tcl); they are new cells, legalized and
-# routed below like the buffers
+# routed below like the buffers. A pin counts as served by a diode of its net
+# within 50 um here, not the 30 um of the first insertion: on run 29's
+# detailed route the first insertion's diodes of 49 SRAM inputs stood 30 to
+# 45 um from their pins' places, where legalization had found free sites
+# beside the crowded pin rows, and the ECO's pass added a second diode for
+# each of them.
 source $::env(PROJECT_DIR)/flow/plan.tcl
 source $::env(PROJECT_DIR)/flow/macro_diodes.tcl
 source $::env(PROJECT_DIR)/flow/eco_diodes.tcl
 set before_diodes [dict create]
 foreach inst [$block getInsts] { dict set before_diodes [$inst getName] 1 }
-puts "eco: [macro_pin_diodes sg13g2_antennanp $plan::pin_halo 30.0] SRAM pin diodes added"
+puts "eco: [macro_pin_diodes sg13g2_antennanp $plan::pin_halo 50.0] SRAM pin diodes added"
 set new_diodes {}
 foreach inst [$block getInsts] {
   if {![dict exists $before_diodes [$inst getName]]} { lappend new_diodes [$inst getName] }

@@ -6,8 +6,9 @@
 # SRAM; a buffer put between an SRAM output and its load does the same to the
 # load's diode. macro_pin_diodes (flow/macro_diodes.tcl) then adds a diode for
 # the new net at the pin. The rows beside the pin halos are full of the first
-# diodes, so in run 29's ECO 47 of 51 such diodes were legalized 32 to 37 um
-# from their pins and pushed placed cells aside. Here each new diode is
+# diodes, so a new diode is legalized far from its pin and pushes placed
+# cells aside (most new diodes of run 29's ECO landed 32 to 37 um from their
+# pins). Here each new diode is
 # replaced by the nearest diode within reach whose net joins no SRAM pin: that
 # diode is joined to the new diode's net where it stands, and the new diode is
 # removed. Both nets change pins, so the ECO reroutes them. A net that loses
