@@ -36,11 +36,21 @@ ECO
 Pass 1 started from the detailed route at 02:22 (``run29/eco_pass1_log.txt``). On its extraction the block
 read setup -2.314 ns and hold -0.037 ns with the port budgets. It added 3 slew buffers (two beside the SRAM
 read address pins ``B_ADDR[4]`` of video banks 1 and 3, on one net, up to 1,080 ps), split 3 loads, added 49
-hold buffers and then 51 diodes for the SRAM pins behind the new buffers. Legalization moved 64 new cells more
-than 25 um, 47 of them diodes that found no free site within 32 to 37 um of their SRAM pin, and pushed 112
-placed cells; 1,612 nets were rerouted (210 clock nets), against 1,257 in run 28's first pass. Its detailed
-route began with 6,897 violations and came down slowly, about 13 minutes an iteration on little more than one
-core: 2,079 after the 6th iteration (Metal2 shorts most), 1,151 after the 8th.
+hold buffers and then 51 diodes for SRAM pins that had no diode of their net within 30 um. Legalization moved
+64 new cells more than 25 um, 47 of them diodes that found no free site within 32 to 37 um of their SRAM pin,
+and pushed 112 placed cells; 1,612 nets were rerouted (210 clock nets), against 1,257 in run 28's first pass.
+
+Its detailed route began with 17,286 violations after the first iteration and 6,897 after the second, and came
+down slowly, about 12 minutes an iteration on little more than one of the twelve cores: 1,151 after the 8th,
+429 after the 12th, 58 after the 19th. It ended its 30 iterations at 28 violations (Metal2: 19 shorts, 3
+spacing; Metal4: 1 short, 2 spacing; Metal5: 3 shorts), all between x 2,068 and 2,094 um and y 65 and 87 um,
+among ``u_island`` and ``u_packet`` cells in the south-east corner, where legalization had pushed
+``u_packet`` cells up to 195 um. The ECO's antenna round then found 17 violations, inserted 28 diodes and
+routed again; that route stood at 68 violations in its 16th iteration when the session ended, which ended
+the run.
+
+The route stage's own detailed route of the same block, by contrast, took 36 minutes on the twelve cores
+before its antenna round (25,309 violations after the first iteration, none after the 10th).
 
 The layout
 ----------
@@ -58,18 +68,22 @@ The detailed route's database was streamed to GDS in a scratch folder by ORFS's 
 threads in 25 minutes (``run29/antenna_gds_route.txt``). No marker stands at an SRAM pin or at a gate that an
 SRAM drives. Two gate shapes of one register, ``u_timing_crossing/held[28]`` (its D or SCD input; the check
 reports the gates, not the net), read 200.3 on Metal3 and every layer above it against the limit of 200, so
-Ant.b_Metal3 to Ant.b_TopMetal2 fail. That net is not joined to an SRAM; the router's own check, which reads
-the technology LEF's model, passed it. This is the block before the ECO, not a final GDS.
+Ant.b_Metal3 to Ant.b_TopMetal2 fail. That net is not joined to an SRAM. OpenROAD's ``check_antennas`` on the
+same database, which reads the technology LEF's model, gives the D pin's net (``rx_timing_params[28]``, from
+``u_timing`` to the register) a cumulative ratio of 199.39 on Metal3 against 200 and passes it, so the two
+measures differ by about half a percent there, and the router's repair, which stops at the limit, leaves such
+nets. This is the block before the ECO, not a final GDS.
 
 What failed or went unchecked
 -----------------------------
 
-- The ECO's first pass had not finished its detailed route when the session had to land, so it was stopped:
-  run 29 has no final database, no final GDS, no project checks on a final block and no sign-off. The
-  figures above are the stages' own.
+- The ECO's first pass had not finished when the session ended, which ended the run: run 29 has no final
+  database, no final GDS, no project checks on a final block and no sign-off. The figures above are the
+  stages' own.
 - The GDS antenna check has run only on the detailed route before the ECO, which is not a final layout; the
   two markers at 200.3 stand on it.
-- Why the ECO's route converged so slowly was not found. The diodes that the ECO adds for the SRAM pins
-  behind its new buffers landed up to 37 um from their pins, the rows beside the pin halos being full of the
-  first insertion's diodes, and 1,612 nets were rerouted against run 28's 1,257; which tiles held the
-  violations was not read, since the router writes its report only at the end.
+- Read after the run, on its detailed route: 49 SRAM inputs have the diode of the first insertion 30 to 45 um
+  from the place that the insertion chose for it (legalization found free sites only there), so the ECO's
+  reach of 30 um added a second diode for each; these were most of the ECO's 51 diodes. Why the incremental
+  route converged so much more slowly than the stage's full route was not traced further than the place of
+  its last violations.

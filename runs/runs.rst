@@ -298,7 +298,7 @@ One row per flow run that decided something. Figures are from the slow corner (1
      - ``run28.rst``
    * - 29
      - ``48fd347`` (clean clone: ``make cts`` of ``5c90f14``, then ``make signoff`` of ``9559250``, the SRAM pin diodes)
-     - ECO pass 1 still in detailed routing at landing (731 violations after its 9th iteration); the GDS antenna check on the detailed route reads no marker at an SRAM pin and 200.3 at two gates of one register
+     - ECO pass 1's incremental detailed route ended its 30 iterations at 28 violations and the run ended with the session in the antenna round's route; the GDS antenna check on the detailed route reads no marker at an SRAM pin and 200.3 at two gates of one register
      - +0.103 (tree), -1.764 (global route), -2.314 (routed, before the ECO)
      - -2.402 (global route)
      - +0.302 / +0.031 (global route, slow / fast)
