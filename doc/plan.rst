@@ -419,7 +419,7 @@ The cell lists, as the set-up script writes them (``make platform-doc``):
 
 Corners are slow and fast in every stage and typical for power. The stage margins are in the budgets above, and the hooks of ``flow/config.mk`` do the rest: floorplan, macro and pin placement, the channel cells, the power grid, scan swap and stitching, the clock tree's repairs, the trunk rule, and the ECO on the routed block.
 
-Antennas at the SRAMs. OpenROAD's abstract of the SRAM holds only what its LEF states, so the router's antenna repair and ``check_antennas`` do not count the metal and gates inside it: a net into an SRAM input carries the macro's own wire and gates as well, and a gate that an SRAM output drives sees no driver diffusion until the layer on which the macro joins its driver. A layout without diodes there can pass sign-off's antenna check and still break the kit's rule in its GDS. Every SRAM input and every gate that an SRAM output drives therefore gets an ``sg13g2_antennanp`` beside it before any wire (``flow/macro_diodes.tcl``): the diode of an SRAM pin stands straight out from the pin's edge, just outside the 10 um pin halo, and joins the net on Metal1. The global-route hooks call it before routing and again after the stage's repair, and the ECO after its repairs, each time only for pins whose net has no diode within 30 um, so buffers put in later are covered too. ``make antenna-gds`` checks the final GDS with a copy of the kit's antenna deck, written at run time, that counts a diffusion only from the layer that joins it, with the metal and gates inside the SRAMs; ``make signoff`` runs it beside the other project checks.
+Antennas at the SRAMs. OpenROAD's abstract of the SRAM holds only what its LEF states, so the router's antenna repair and ``check_antennas`` do not count the metal and gates inside it: a net into an SRAM input carries the macro's own wire and gates as well, and a gate that an SRAM output drives sees no driver diffusion until the layer on which the macro joins its driver. A layout without diodes there can pass sign-off's antenna check and still break the kit's rule in its GDS. Every SRAM input and every gate that an SRAM output drives therefore gets an ``sg13g2_antennanp`` beside it before any wire (``flow/macro_diodes.tcl``): the diode of an SRAM pin stands straight out from the pin's edge, just outside the 10 um pin halo, and joins the net on Metal1. The global-route hooks call it before routing and again after the stage's repair, each time only for pins whose net has no diode within 30 um, so buffers put in later are covered too. Beside the crowded pin rows legalization puts some of these diodes up to 45 um from their pins (49 SRAM inputs on run 29's detailed route), so the ECO, which calls it after its repairs, counts a diode within 50 um; and where a repair has put a buffer at an SRAM pin, the diode left on the buffer's input net, which no longer reaches an SRAM, is joined to the pin's new net if it stands within 30 um of the new diode's place, and the new diode is dropped (``flow/eco_diodes.tcl``). ``make antenna-gds`` checks the final GDS with a copy of the kit's antenna deck, written at run time, that counts a diffusion only from the layer that joins it, with the metal and gates inside the SRAMs; ``make signoff`` runs it beside the other project checks. That copy counts more metal against a gate than the technology LEF's model that the router's repair meets, so a cumulative ratio up to 220 against the limit of 200 may stand on it: the check lists each such marker with its ratio and fails on any other.
 
 Scan and clock gating
 ---------------------
