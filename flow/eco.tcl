@@ -294,8 +294,14 @@ set touched_clocks [lmap net [dict values $touched] {
 }]
 puts "eco: clock nets among them: [llength $touched_clocks] ([lrange $touched_clocks 0 9])"
 
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+
 # The detailed route starts again from no wire: the incremental global route
-# gives the changed nets new guides, and every other net keeps its guides
+# has given the changed nets new guides, and every other net keeps its guides
 # from the global-route stage. In run 29's first pass an incremental detailed
 # route of 1,612 nets among the kept wires took 30 iterations, about five
 # hours, on little more than one of twelve cores, and ended at 28 violations
@@ -304,7 +310,10 @@ puts "eco: clock nets among them: [llength $touched_clocks] ([lrange $touched_cl
 # A full route also leaves no kept wire that extraction cannot read: the
 # incremental router rewrote double-width wires of untouched neighbours so
 # that extraction could not order them (run 13's trial), and the router
-# stops on DRT-1010 at a diagonal segment of a kept wire.
+# stops on DRT-1010 at a diagonal segment of a kept wire. The other wires go
+# only after the incremental global route: destroyed before it, in run 30,
+# that route legalized all 82,831 cells again and stopped on GRT-0232
+# (congestion too high).
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -313,9 +322,7 @@ foreach net [$block getNets] {
   odb::dbWire_destroy $wire
   incr destroyed
 }
-puts "eco: wires of $destroyed nets destroyed, the block is routed again on its guides"
-
-global_route -end_incremental
+puts "eco: wires of $destroyed more nets destroyed, the block is routed again on its guides"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -droute_end_iter 30
 set antennas_left [eco_antennas 4]
 puts "eco: $antennas_left antenna violations after repair"
