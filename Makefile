@@ -350,6 +350,7 @@ test-checks:
 	  $(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(TESTS)/flipped.odb > $(TESTS)/floorplan.txt
 	grep -E "video0 SRAM .* is MX, planned R0" $(TESTS)/floorplan.txt
 	grep -E "capture flop .* um away" $(TESTS)/floorplan.txt
+	grep -E "B_DOUT\[1\] drives .*/A, not a capture flop" $(TESTS)/floorplan.txt
 	grep -E "^check floorplan: item floorplan:orientation failed and is not listed" $(TESTS)/floorplan.txt
 	ODB=$(BUILD)/place/3_place.odb START_ODB=$(BUILD)/place/3_3_place_gp.odb OUTLINE=$(BUILD)/synth/area.txt $(STA) scripts/check_floorplan.tcl \
 	  > $(TESTS)/floorplan_good.txt || true

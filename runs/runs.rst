@@ -306,3 +306,13 @@ One row per flow run that decided something. Figures are from the slow corner (1
      - no violation (detailed route)
      - 1,558,644 (global route)
      - ``run29.rst``
+   * - 30
+     - ``48fd347`` (run 29's clone and stages up to detailed routing, then ``make signoff`` of ``98af343``: the ECO's full detailed route)
+     - ECO pass 1 and its bounded retry stopped in the incremental global route (GRT-0232), so the final block is run 29's detailed route without the ECO; SIGNOFF FAIL (slack, electrical, rebuilt); the GDS antenna check passes, two gates at 200.3 standing
+     - -2.314 (sign-off)
+     - -3.407 (sign-off)
+     - -0.037 (sign-off, fast)
+     - 0
+     - no violation (sign-off's drc and routing pass)
+     - 1,559,000 (sign-off)
+     - ``run30.rst``

@@ -282,6 +282,8 @@ dict for {role name} $srams {
     foreach term [$net getITerms] {
       if {$term eq $iterm} continue
       set load [$term getInst]
+      # The antenna diode beside a gate that the SRAM drives (flow/macro_diodes.tcl) is no logic
+      if {[[$load getMaster] getName] eq "sg13g2_antennanp"} continue
       if {![string match {sg13g2_*df*} [[$load getMaster] getName]] || [[$term getMTerm] getName] ne "D"} {
         fail capture_flops "$role B_DOUT\[$bit\] drives [$load getName]/[[$term getMTerm] getName], not a capture flop"
         continue

@@ -1,6 +1,6 @@
 # Flip the first video SRAM so that its pins face north, away from channel A,
 # and move one of its capture flops 200 um up. check_floorplan must report
-# the orientation, the pin edge and the distance.
+# the orientation, the pin edge and the distance, and the logic load below.
 set block [ord::get_db_block]
 set video {}
 foreach inst [$block getInsts] {
@@ -20,3 +20,15 @@ foreach term [$net getITerms] {
     $flop setLocation $x [expr {$y + 200000}]
   }
 }
+# and join an inverter's input to B_DOUT[1]: a logic load, which the check
+# must report, while the SRAM output's antenna diode is no load to it
+set gate ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_inv_1"} {
+    set gate $inst
+    break
+  }
+}
+set input [$gate findITerm A]
+$input disconnect
+$input connect [[$sram findITerm {B_DOUT[1]}] getNet]
