@@ -46,7 +46,8 @@ Why the global route stopped was read only this far: in a scratch session on run
 ``global_route -start_incremental``, destroying 2,000 wires and ``-end_incremental`` routed no net and moved no
 cell, so the wires alone do not mark nets for the router; what, with the ECO's cell changes, made it legalize
 every cell was not found. Run 29's ECO, which destroyed only the changed nets' wires before that call, passed
-it. From ``9f909a5`` the ECO destroys the other wires after it.
+it. From ``9f909a5`` the ECO destroys the other wires after it, and in run 31 that global route passed within a
+few minutes.
 
 Final block and sign-off
 ------------------------

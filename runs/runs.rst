@@ -316,3 +316,13 @@ One row per flow run that decided something. Figures are from the slow corner (1
      - no violation (sign-off's drc and routing pass)
      - 1,559,000 (sign-off)
      - ``run30.rst``
+   * - 31
+     - ``48fd347`` (run 29's clone and stages up to detailed routing, then ``make eco ECO_PASSES=1`` of ``9f909a5``)
+     - ECO pass 1's full detailed route at 224 violations after 12 iterations (about 2 h 15 min) when stopped to land; no database
+     - -2.314 (routed, before the ECO)
+     - not read
+     - -0.037 (routed, before the ECO, fast)
+     - 0 (the ECO's incremental global route passed)
+     - 224 (the ECO's detailed route, stopped)
+     - not read
+     - ``run31.rst``

@@ -4,7 +4,7 @@ muntin-h2dp is the HDMI 2.0 to DisplayPort 1.2 datapath of a single-chip adapter
 
 **Status: release 1.1 is signed off on the RTL of issue 27 (run 28); release 1.0 was the RTL of issue 22.** Release 1.1 (`v1.1`, `abdc79f`) is run 28's block of RTL `48fd347`: `signoff run signoff/h2dp.toml --release` on it, from a fresh clone with the lock compared, gave SIGNOFF PASS with 31 checks passing and frozen, levels and faults not applicable (`runs/run28/release_summary.txt`). Issue 27 changed the RTL (`48fd347`): HDMI 2.0 descrambling of the whole stream, drains that wait for the FIFO's write side after a flush, and the Maud remainder carried into a new CTS below it. Its function checks pass: the bench (16 of 16 items, 12 runs), coverage (98.96% of lines, 97.88% of branches), mutants (26 of 30 caught and 1 proved equivalent, 19 of 20 in control), the 12 broken copies of `make test-bench-checks`, both reset-race unit tests and `make ci`. Release 1.0 (`v1.0`, `f37d96e`, run 21's block of RTL `c3b1993`) stays tagged; it does not contain these mends.
 
-**Release 1.1's GDS breaks the kit's antenna rule.** Counted with the metal and gates inside the SRAMs, which sign-off's antenna check does not see (it reads the SRAM's abstract, which holds only its LEF), a clean rebuild of `5c90f14` breaks it on one SRAM read address, `u_video_fifo/g_bank[4].u_sram/u_macro/B_ADDR[5]` (245 on Metal4 against 200, a figure reported for that rebuild, whose GDS is not kept here, so the project has not measured it); release 1.0's layout has the same unprotected SRAM pins and has not been measured. From `9559250` the flow puts an antenna diode beside every SRAM input and every gate that an SRAM output drives, and `make signoff` runs the project's GDS antenna check (`make antenna-gds`). Run 29 (`runs/run29.rst`), a clean run of that flow, reached detailed routing without overflow or route violation; on its detailed route, before the ECO, the GDS check finds no marker at any SRAM pin and two gate shapes of one register at 200.3 against 200. Its ECO had not finished when this was written, so no block with the diodes is signed off yet (Open items).
+**Release 1.1's GDS breaks the kit's antenna rule.** Counted with the metal and gates inside the SRAMs, which sign-off's antenna check does not see (it reads the SRAM's abstract, which holds only its LEF), a clean rebuild of `5c90f14` breaks it on one SRAM read address, `u_video_fifo/g_bank[4].u_sram/u_macro/B_ADDR[5]` (245 on Metal4 against 200, a figure reported for that rebuild, whose GDS is not kept here, so the project has not measured it); release 1.0's layout has the same unprotected SRAM pins and has not been measured. From `9559250` the flow puts an antenna diode beside every SRAM input and every gate that an SRAM output drives, and `make signoff` runs the project's GDS antenna check (`make antenna-gds`). No block with the diodes is signed off (Open items). Run 30 (`runs/run30.rst`) is the only final GDS of that flow: run 29's detailed route without an ECO, since both tries of its ECO stopped in global routing. On it the GDS check finds no marker at any SRAM pin or SRAM-driven gate and two gate shapes of `u_timing_crossing/held[28]` at 200.3, within the 220 that may stand under the check's deck, and sign-off's antenna, drc, lvs and routing checks pass; sign-off fails on slack (-2.314 ns setup, -0.037 ns hold), electrical and rebuilt, which the ECO is there to mend. Run 31 (`runs/run31.rst`) ran the ECO's first pass on the same detailed route with a full detailed route of the whole block: its global route passed, but its detailed route stood at 224 violations after 12 iterations (about 2 h 15 min; the route stage routes the same placement clean in 36 minutes) and was stopped so that the session could land.
 
 Run 28 (`432a781`, `runs/run28.rst`) is the ECO and sign-off of run 27's detailed route with the ECO's driver-side slew buffer: `u_timing_crossing` has an inclusive region over the north band for global placement (global routing without overflow), the ECO delays clk_link's early sinks on the extracted wires (routed skew 0.573 ns), and a net whose driver is over its slew limit gets its buffer beside the driver, which mends run 27's one slew miss. Its own `make signoff` read SIGNOFF FAIL on rebuilt alone (28 checks pass), because the views under `views/` were still release 1.0's; `abdc79f` commits run 28's views and `runs/signoff.csv`, and the release run on it is the sign-off. Run 28's stages up to detailed routing are run 27's, which were run 25's trial databases with inputs checked equal to the flow's (`runs/run27.rst`); no clean clone of the current commit has run them.
 
@@ -119,7 +119,7 @@ The CI gate and `make check-pins` print their items too, but run without `known_
 
 ## Open items
 
-- Antennas in the GDS. Sign-off's antenna check reads OpenROAD's abstract of the SRAM, which holds only its LEF, so it passes nets whose ratio breaks the kit's rule once the SRAM's own wire and gates are counted; the kit's own KLayout deck passes most of them too, because it counts a driver that only a higher metal joins. Release 1.1's layout, rebuilt from `5c90f14`, breaks the rule at `u_video_fifo/g_bank[4].u_sram/u_macro/B_ADDR[5]` (245 on Metal4 against 200, as reported for that rebuild; not measured here); releases 1.0 and 1.1 carry no SRAM pin diodes. The flow now adds them before global routing, after the global-route repair and in the ECO, and `make signoff` runs `make antenna-gds` on the final GDS. No final GDS of the new flow exists yet: run 29's ECO was still routing when this was written. On run 29's detailed route the check reads no marker at an SRAM pin and 200.3 at two gate shapes of `u_timing_crossing/held[28]`, on a net that the router's own check, on the LEF's model, passed; a ratio margin for the router's antenna repair has not been tried. In run 29's ECO, 47 of the 51 diodes that it added for new SRAM pin nets found no free site within 32 to 37 um of their pin, because the diodes of the first insertion fill the rows along the pin halos, and its detailed route converged far more slowly than run 28's.
+- Antennas in the GDS. Sign-off's antenna check reads OpenROAD's abstract of the SRAM, which holds only its LEF, so it passes nets whose ratio breaks the kit's rule once the SRAM's own wire and gates are counted; the kit's own KLayout deck passes most of them too, because it counts a driver that only a higher metal joins. Release 1.1's layout, rebuilt from `5c90f14`, breaks the rule at `u_video_fifo/g_bank[4].u_sram/u_macro/B_ADDR[5]` (245 on Metal4 against 200, as reported for that rebuild; not measured here); releases 1.0 and 1.1 carry no SRAM pin diodes. The flow now adds them before global routing, after the global-route repair and in the ECO, and `make signoff` runs `make antenna-gds` on the final GDS. The one final GDS with them, run 30's, has no ECO: the check passes on it with two gate shapes of `u_timing_crossing/held[28]` at 200.3 standing (the router's own check reads that net at 199.39 and passed it), but a block that has had the ECO, which adds cells and routes the whole block again, has not been checked, and none is signed off. 49 SRAM inputs have their first diode 30 to 45 um from the pin, where legalization found free sites beside the crowded pin rows; run 29's GDS check on the detailed route found no marker at them. The ECO does not yet finish in reasonable time with the diodes in place: run 29's incremental route ended at 28 violations after about five hours, and run 31's full route stood at 224 after 12 iterations when it was stopped; the cause was not traced (runs 29 to 31).
 - Run 28's stages up to detailed routing are run 27's, which are the databases of run 25's trial, run by the flow of `22d2579` with the region patch; their inputs were checked equal to `bc6298b`'s (`runs/run27.rst`), and only the ECO's scripts, records and documents changed up to `432a781`, but no clean clone of the current commit has run the whole flow. Run 26, a clean clone of `aa2d051`, whose region edge stood one site further east, placed differently and ended the tree stage at -2.182 ns, so the placement is sensitive to the region's edges. Run 27's slew miss (`u_packet/_0895_`, a weak driver in the south-east corner on 710 um of wire) is mended in run 28 by the ECO's buffer beside the driver; that setup at `u_packet/aud_wr_data[15]` then needed the ECO's second pass (-0.171 to +0.126 ns on the ECO's extraction, +0.195 ns at sign-off) shows that the clk_rx path through that corner has little room.
 - The clock check after the tree reads clk_link's skew on placement estimates at 0.676 ns at the slow corner in run 27 (listed as `clock_tree_cts:skew/clk_link/slow`). On the routed block the estimates miss the wires that go round the SRAM rows: before the ECO run 27 read 0.820 ns, with `u_steer`'s gated groups south of the east SRAM column fed across three SRAM rows from channel A. The ECO's trim delays the early sinks and the routed block passes (run 28: 0.573 ns), but it cannot make late sinks earlier, so the insertion delay stays with the late branches (run 28: 2.648 ns against 2.7 ns). Release 1.0's block (run 21) missed the same check by 0.019 ns (0.619 ns) and its routed tree passed (0.432 ns).
 - The floorplan check finds 37 cells in run 27's and run 28's channels that the plan does not put there (runs 20 and 21: 26, run 19: 22): audio FIFO capture gates, long-wire repeaters and repair buffers. Soft blockages do not keep them out, and an exclusive region over each channel (run 15's trial) failed detailed placement's site check for 94 of the channel's own cells (listed as `floorplan:channels`).
