@@ -85,7 +85,9 @@ The detailed route of the whole block converged far more slowly than the route s
      - 
 
 The route stage reached no violation after its 9th iteration. The ECO's route was stopped by hand at 19:41,
-in its 13th iteration, so that the session could land: run 31 wrote no database.
+in its 13th iteration, so that the session could land: run 31 wrote no database. Stopping the pass's
+OpenROAD let the stage's recipe start its bounded retry, which was ended as well within seconds, before any
+repair.
 
 What failed or went unchecked
 -----------------------------
