@@ -124,9 +124,9 @@ route: grt
 # (run 10's first pass left hold -0.095 ns at scan inputs behind its new
 # clock buffers). A further pass runs only while the kept result leaves a
 # negative slack or a slew or capacitance violation (pass_N.left): each pass
-# routes the whole block again in detail (flow/eco.tcl), and on run 16's
-# routed block the first pass left +0.043 ns setup and hold at the ECO's
-# extraction and passed sign-off's slack and electrical checks. A rejected
+# routes the whole block again, globally and in detail (flow/eco.tcl), and
+# on run 16's routed block the first pass left +0.043 ns setup and hold at
+# the ECO's extraction and passed sign-off's slack and electrical checks. A rejected
 # pass writes no 5_route.odb and is run once more with bounded legalization
 # (flow/eco.tcl); if that is rejected too, the next stage takes the last kept
 # database. The stage's status (0 if its first pass, plain or bounded, was
@@ -138,7 +138,8 @@ route: grt
 # ECO stage left was written by the router.
 ECO_DIR := $(BUILD)/eco
 ECO_PASSES ?= 2
-ECO_INPUTS := flow/eco.tcl flow/eco_procs.tcl flow/leaf_buffers.tcl flow/clock_trim.tcl flow/macro_diodes.tcl flow/eco_diodes.tcl
+ECO_INPUTS := flow/eco.tcl flow/eco_procs.tcl flow/leaf_buffers.tcl flow/clock_trim.tcl flow/macro_diodes.tcl flow/eco_diodes.tcl \
+  flow/grt_layers.tcl
 eco: route
 	mkdir -p $(ECO_DIR)
 	if [ ! -f $(ECO_DIR)/output.sha1 ] || [ "$$(sha1sum < $(RESULTS)/5_route.odb)" != "$$(cat $(ECO_DIR)/output.sha1)" ]; then \

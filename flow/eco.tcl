@@ -1,8 +1,8 @@
 # ECO on the routed database: setup and hold repair on extracted parasitics
 #
 # Reads 5_route_pre_eco.odb, repairs with OpenRCX parasitics, legalizes only
-# the new and resized cells, routes the changed nets globally and the whole
-# block again in detail, and writes 5_route.odb for the finishing stage.
+# the new and resized cells, routes the whole block again, globally and in
+# detail, and writes 5_route.odb for the finishing stage.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 # The placement stage's constraints have port budgets without a reference
@@ -300,20 +300,22 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 
-# The detailed route starts again from no wire: the incremental global route
-# has given the changed nets new guides, and every other net keeps its guides
-# from the global-route stage. In run 29's first pass an incremental detailed
-# route of 1,612 nets among the kept wires took 30 iterations, about five
-# hours, on little more than one of twelve cores, and ended at 28 violations
-# in one spot of 26 by 22 um where the pass had pushed placed cells up to
-# 195 um; the route stage's full route of the same block took 36 minutes.
-# A full route also leaves no kept wire that extraction cannot read: the
+# The whole block is routed again, globally and in detail, as the route
+# stages route it. The incremental global route above gives the changed nets
+# guides on a grid that holds no other net's usage (a fresh session's
+# -start_incremental starts from an empty grid), so those guides ran through
+# full regions: run 29's incremental detailed route of 1,612 nets among the
+# kept wires ended 30 iterations (about five hours) at 28 violations where
+# the pass had pushed placed cells up to 195 um, and run 31's full detailed
+# route on the same guides stood at 224 violations after 12 iterations
+# (about 2 h 15 min), where the route stage's full route of the block before
+# the ECO was clean after 10 iterations (36 minutes). The other wires go only
+# after the incremental global route: destroyed before it, in run 30, that
+# route legalized all 82,831 cells again and stopped on GRT-0232. A full
+# route also leaves no kept wire that extraction cannot read: the
 # incremental router rewrote double-width wires of untouched neighbours so
 # that extraction could not order them (run 13's trial), and the router
-# stops on DRT-1010 at a diagonal segment of a kept wire. The other wires go
-# only after the incremental global route: destroyed before it, in run 30,
-# that route legalized all 82,831 cells again and stopped on GRT-0232
-# (congestion too high).
+# stops on DRT-1010 at a diagonal segment of a kept wire.
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -322,7 +324,13 @@ foreach net [$block getNets] {
   odb::dbWire_destroy $wire
   incr destroyed
 }
-puts "eco: wires of $destroyed more nets destroyed, the block is routed again on its guides"
+puts "eco: wires of $destroyed more nets destroyed, the block is routed again"
+source $::env(PROJECT_DIR)/flow/grt_layers.tcl
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt \
+  -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# Antenna repair on the global route, as the global-route stage does it
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+puts "eco: [check_antennas] antenna violations on the global route after repair"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -droute_end_iter 30
 set antennas_left [eco_antennas 4]
 puts "eco: $antennas_left antenna violations after repair"

@@ -69,12 +69,7 @@ while {[llength $pending]} {
 }
 puts "clock trunk rule on $trunk_nets nets"
 
-# Lighter derating of Metal2 and Metal3 than the placement's. With the scan
-# nets and 1,846 hold buffers, global routing in run 4 was still in overflow
-# after 40 extra iterations at 0.65 and 0.5.
-set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Layer capacities for global routing (flow/grt_layers.tcl)
+source $::env(PROJECT_DIR)/flow/grt_layers.tcl
 
 set ::env(SETUP_SLACK_MARGIN) 0.2
