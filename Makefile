@@ -252,12 +252,17 @@ antenna-gds:
 	  --out $(ANTENNA_DIR) --threads $(ANTENNA_THREADS)
 
 # The antenna check must fail on a gate with a Metal1 plate of 300 times its
-# area and pass at 50 times, in layouts that scripts/antenna_case.py writes
+# area and pass at 50 times, in layouts that scripts/antenna_case.py writes.
+# It must also count the gates inside the kit's SRAM: an undriven 400 um
+# Metal4 wire to B_ADDR[5] fails, and the same wire passes with an antenna
+# diode beside the pin
 test-antenna-check:
 	mkdir -p $(TESTS)/antenna
 	for ratio in 300 210 50; do \
 	  $(PYTHON_KLAYOUT) scripts/antenna_case.py --ratio $$ratio --out $(TESTS)/antenna/case_$$ratio.gds || exit 1; \
 	done
+	$(PYTHON_KLAYOUT) scripts/antenna_case.py --sram --out $(TESTS)/antenna/case_sram.gds
+	$(PYTHON_KLAYOUT) scripts/antenna_case.py --sram --diode --out $(TESTS)/antenna/case_sram_diode.gds
 	! $(PYTHON) scripts/antenna_gds.py --gds $(TESTS)/antenna/case_300.gds --top antenna_case \
 	  --out $(TESTS)/antenna/ratio_300 --threads 1 > $(TESTS)/antenna/ratio_300.txt
 	grep -E "^item Ant.b_Metal1 FAIL 1 markers, worst first: \(0.9, 0\) ratio 300.0$$" $(TESTS)/antenna/ratio_300.txt
@@ -271,6 +276,14 @@ test-antenna-check:
 	test "$$(grep -c ' PASS 0 markers$$' $(TESTS)/antenna/ratio_50.txt)" -eq 31
 	! $(PYTHON) scripts/antenna_gds.py --gds $(TESTS)/antenna/no_such.gds --top antenna_case \
 	  --out $(TESTS)/antenna/missing --threads 1
+	! $(PYTHON) scripts/antenna_gds.py --gds $(TESTS)/antenna/case_sram.gds --top antenna_case \
+	  --out $(TESTS)/antenna/sram --threads 1 > $(TESTS)/antenna/sram.txt
+	grep -E "^item Ant.b_Metal4 FAIL 2 markers, worst first: \(349.82, 47.29\) ratio 475.6, \(349.82, 48.89\) ratio 475.6$$" \
+	  $(TESTS)/antenna/sram.txt
+	grep -E "^items 31$$" $(TESTS)/antenna/sram.txt
+	$(PYTHON) scripts/antenna_gds.py --gds $(TESTS)/antenna/case_sram_diode.gds --top antenna_case \
+	  --out $(TESTS)/antenna/sram_diode --threads 1 > $(TESTS)/antenna/sram_diode.txt
+	test "$$(grep -c ' PASS 0 markers$$' $(TESTS)/antenna/sram_diode.txt)" -eq 31
 	@echo "test-antenna-check: the antenna check failed on its bad input and passed on the good one"
 
 # Project checks
