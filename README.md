@@ -115,7 +115,7 @@ Each project check prints one line for each of its items (`item NAME PASS` or `i
 
 The CI gate and `make check-pins` print their items too, but run without `known_miss.sh`, so any failure of theirs fails. The ECO stage's recorded status (`eco_stage`) has no items and cannot be listed.
 
-`make signoff` rebuilds the block from a clean checkout to GDS (synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing, the ECO stage (clk_link's skew trim, then slew, load, setup and hold repair, diodes for the SRAM pins of new nets, and a new detailed route of the whole block) in up to two passes, the second only while the first leaves a negative slack or a slew or capacitance violation, a rejected pass run once more with bounded legalization, fill and GDS; the ECO stage starts from the detailed route's result and reruns whenever that result or an ECO script changes), then runs the project's own checks (scan shift and X simulation of the final netlist, clock insertion and skew on the routed block, floorplan, and the antenna rules on the final GDS) and `signoff run signoff/h2dp.toml` in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). It also writes the hand-off views under `build/h2dp/views`. The views under `views/` are run 21's, and sign-off's rebuilt check holds them to the views that a run builds, so a run whose block differs fails that check until its own views are committed with `make views` (the release procedure: `make signoff`, then `make views` and the commit, then `signoff run signoff/h2dp.toml --release`). `make views` writes the hand-off views of the final database in `VIEWS_FROM` (by default the block's own): GDS, netlist and the SPEF of each corner under `build/h2dp/views`, and the abstract LEF, the Liberty models of the slow, typical and fast corners and the SDC of each mode in `views/`, after `make check-pins` has compared the LEF's pins with the RTL ports and the pin plan. `make integration-tables` regenerates the layout tables of the integration notes (pin map, supply straps, clock insertion, port windows, static drop) from a run's LEF, clock reports and sign-off IR folder. `make antenna-gds` checks a GDS (`ANTENNA_GDS`, by default the final one) against the kit's antenna rules with the metal and gates inside the SRAMs: it writes a copy of the kit's KLayout antenna deck under the build folder in which a diffusion (diode or driver) protects a gate only from the layer that joins it, as the process builds the layers one by one, where the kit's deck counts any diffusion that joins the net on any layer. Since that copy counts more than the technology LEF's model that the router meets, a cumulative ratio (`Ant.b`, `Ant.d`) up to 220 may stand: such a rule passes with each marker listed with its ratio, and any other marker fails. It takes about 25 minutes on three threads. `make test-checks` and `make test-gate-checks` show every project check failing on its bad input (`make test-antenna-check`: a gate with a Metal1 plate of 300 times its area fails, one of 210 times passes with its marker listed, and one of 50 times passes), `make test-bench-checks` shows the testbench's format-switch, drop-count, rate-range and ACR checks, the drop count after a flush, the mean Maud with a dithering CTS, and the descrambling of guard bands and of the character after the unscrambled control period failing on broken copies of the RTL and the bench, and `make test-correlation` does the same for the correlation scripts. `make layer-rc`, `make slack-correlation` and `make margin-table` compare the flow's estimates with extraction on a routed run (`CORRELATION_GRT_PARASITICS=placement` reads the global-route database with Steiner estimates), and `make layer-rc-fit` writes the fitted wire RC that the platform copy uses. `make proof-steer` runs the short set of the `link_steer` equivalence proof, and `make test-proof-steer` shows it failing on two broken copies. `make proof-pixel-align` proves `rx_pixel_align` equal cycle by cycle, from reset, to its module of commit `abaca28` (a Yosys miter with the clock gates modelled, ABC's pdr), and `make test-proof-pixel-align` shows it finding a counterexample on two broken copies. `make proof-link-rate` proves `link_rate` equal in the same way to its version with the window end decoded from the count (ABC's dprove on the same kind of miter), and `make test-proof-link-rate` shows it finding a counterexample on a broken copy. `make proof-mutants` proves four survivors of the mutant draw equal to the RTL under the conditions that the verification plan states, two of them only at their own unit's ports and with the difference that the proof allows (SBY with ABC's pdr), and `make test-proof-mutants` shows each proof finding a counterexample on its bad input. `make test-eco-checks` runs the ECO stage's result checks on a routed ECO that must fail them (run 8's, `ECO_BAD_ODB` and `ECO_BAD_SDC`); it passed as a whole beside run 15, in 4 h 18 min on two threads (`runs/run15/test_eco_checks.txt`). `build/` may be a link to a cache folder; everything in it is rebuilt from the committed files.
+`make signoff` rebuilds the block from a clean checkout to GDS (synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing, the ECO stage (clk_link's skew trim, then slew, load, setup and hold repair, diodes for the SRAM pins of new nets, and a new global and detailed route of the whole block) in up to two passes, the second only while the first leaves a negative slack or a slew or capacitance violation, a rejected pass run once more with bounded legalization, fill and GDS; the ECO stage starts from the detailed route's result and reruns whenever that result or an ECO script changes), then runs the project's own checks (scan shift and X simulation of the final netlist, clock insertion and skew on the routed block, floorplan, and the antenna rules on the final GDS) and `signoff run signoff/h2dp.toml` in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). It also writes the hand-off views under `build/h2dp/views`. The views under `views/` are run 21's, and sign-off's rebuilt check holds them to the views that a run builds, so a run whose block differs fails that check until its own views are committed with `make views` (the release procedure: `make signoff`, then `make views` and the commit, then `signoff run signoff/h2dp.toml --release`). `make views` writes the hand-off views of the final database in `VIEWS_FROM` (by default the block's own): GDS, netlist and the SPEF of each corner under `build/h2dp/views`, and the abstract LEF, the Liberty models of the slow, typical and fast corners and the SDC of each mode in `views/`, after `make check-pins` has compared the LEF's pins with the RTL ports and the pin plan. `make integration-tables` regenerates the layout tables of the integration notes (pin map, supply straps, clock insertion, port windows, static drop) from a run's LEF, clock reports and sign-off IR folder. `make antenna-gds` checks a GDS (`ANTENNA_GDS`, by default the final one) against the kit's antenna rules with the metal and gates inside the SRAMs: it writes a copy of the kit's KLayout antenna deck under the build folder in which a diffusion (diode or driver) protects a gate only from the layer that joins it, as the process builds the layers one by one, where the kit's deck counts any diffusion that joins the net on any layer. Since that copy counts more than the technology LEF's model that the router meets, a cumulative ratio (`Ant.b`, `Ant.d`) up to 220 may stand: such a rule passes with each marker listed with its ratio, and any other marker fails. It takes about 25 minutes on three threads. `make test-checks` and `make test-gate-checks` show every project check failing on its bad input (`make test-antenna-check`: a gate with a Metal1 plate of 300 times its area fails, one of 210 times passes with its marker listed, one of 50 times passes, an undriven 400 um Metal4 wire to the kit's SRAM at `B_ADDR[5]` fails at a ratio of 475.6 on the SRAM's own gates, and the same wire passes with an `sg13g2_antennanp` beside the pin), `make test-bench-checks` shows the testbench's format-switch, drop-count, rate-range and ACR checks, the drop count after a flush, the mean Maud with a dithering CTS, and the descrambling of guard bands and of the character after the unscrambled control period failing on broken copies of the RTL and the bench, and `make test-correlation` does the same for the correlation scripts. `make layer-rc`, `make slack-correlation` and `make margin-table` compare the flow's estimates with extraction on a routed run (`CORRELATION_GRT_PARASITICS=placement` reads the global-route database with Steiner estimates), and `make layer-rc-fit` writes the fitted wire RC that the platform copy uses. `make proof-steer` runs the short set of the `link_steer` equivalence proof, and `make test-proof-steer` shows it failing on two broken copies. `make proof-pixel-align` proves `rx_pixel_align` equal cycle by cycle, from reset, to its module of commit `abaca28` (a Yosys miter with the clock gates modelled, ABC's pdr), and `make test-proof-pixel-align` shows it finding a counterexample on two broken copies. `make proof-link-rate` proves `link_rate` equal in the same way to its version with the window end decoded from the count (ABC's dprove on the same kind of miter), and `make test-proof-link-rate` shows it finding a counterexample on a broken copy. `make proof-mutants` proves four survivors of the mutant draw equal to the RTL under the conditions that the verification plan states, two of them only at their own unit's ports and with the difference that the proof allows (SBY with ABC's pdr), and `make test-proof-mutants` shows each proof finding a counterexample on its bad input. `make test-eco-checks` runs the ECO stage's result checks on a routed ECO that must fail them (run 8's, `ECO_BAD_ODB` and `ECO_BAD_SDC`); it passed as a whole beside run 15, in 4 h 18 min on two threads (`runs/run15/test_eco_checks.txt`). `build/` may be a link to a cache folder; everything in it is rebuilt from the committed files.
 
 ## Open items
 
@@ -132,7 +132,7 @@ The CI gate and `make check-pins` print their items too, but run without `known_
 - A whole-character slip is tested only at a line end, in a control period; slips inside active video or an island are not. Since every marker group is now checked after deskew, a source whose channels ever miss the deskew tolerance loses video for a flush and a new alignment where it used to carry on; no run of the bench showed a false loss.
 - The reset-race unit tests model the late clear as a forced value, not as netlist delays, and instantiate one of the four event crossings (all four are the same module).
 - `make proof-steer` runs the 12-task short set; the full set of 128 tasks has not been run since the read rule of `link_steer` changed.
-- Each ECO pass routes the whole block again in detail, on the changed nets' new global routes and every other net's old ones, since in run 29 an incremental route of 1,612 changed nets among the kept wires ran 30 iterations (about five hours) and ended at 28 violations, where the route stage routed the whole block in 36 minutes. A pass therefore takes about as long as the route stage, and its wires differ from the detailed route's everywhere, not only on the changed nets.
+- Each ECO pass routes the whole block again, globally and in detail, as the route stages do. A fresh session's incremental global route sees no other net's usage, so the changed nets' guides ran through full regions: in run 29 an incremental detailed route of 1,612 changed nets among the kept wires ran 30 iterations (about five hours) and ended at 28 violations, and in run 31 a full detailed route on those guides stood at 224 violations after 12 iterations, where the route stage routed the whole block in 36 minutes. A pass therefore takes about as long as the global-route and route stages together, and its wires differ from the detailed route's everywhere, not only on the changed nets.
 - Release 1.1 signs off run 28's block on RTL `48fd347`; release 1.0 signed off run 21's block, whose stages up to detailed routing are run 20's, on RTL `c3b1993`, without the mends of issue 27. The project's own checks miss the tree stage's skew and the channel contents, and the slack correlation, as listed above.
 - Of the mutant survivors, `rx_timing`'s `event_valid` without reset is proved equal in function mode, and the ACR crossing's inverted request synchronizer only for ACR changes at least 6 receive clocks apart; the mutant shows a second `ACR_CTS` 2 link clocks sooner, which no rule of the interface specification forbids. The `rx_pixel_align` survivor is proved to differ at its unit's ports only in one blank line start 7 receive clocks after a lock loss, and the `link_packer` survivor to act as the RTL with a line-start entry seen up to 2 link clocks later; that neither shows at the chip's ports is argued, not proved (verification plan, Mutants). The draw on the current RTL adds survivor 24, `rx_descramble_sync`'s channel 0 decode taking characters that are not control tokens as 0x354; it differs only where channel 0 leaves its period alone while channels 1 and 2 carry 0x354, which no compliant source sends, and this is argued, not proved. The bench's decoy kills the stronger form that takes every channel 0 character as 0x354.
 - The bench runs take 46 to 47 s together on the current RTL (12 runs), above the 40 s aim. The dithering-CTS step of the rate_start run adds 5.5 ms of simulated 4K60 (the run's wall time at -O0 goes from 20 to 113 s), and the flushes under full islands double the islands run; a profile puts about 90% of the time in the design's gated-clock evaluation (verification plan, Run time). `make ci` took 18 min on cores 12 to 14 of this machine on `05abd07`.
