@@ -326,3 +326,13 @@ One row per flow run that decided something. Figures are from the slow corner (1
      - 224 (the ECO's detailed route, stopped)
      - not read
      - ``run31.rst``
+   * - 32
+     - ``48fd347`` (clean clone: ``make cts`` of ``5914d81``, then ``make signoff`` of ``996355d``, the ECO's full global route)
+     - ECO pass 1 routed clean in 63 minutes and was rejected on hold (-0.097 ns); bounded retry stopped to land; a final GDS made by hand from the rejected pass, not checked
+     - +0.103 (tree), -1.764 (global route), -0.298 (ECO's extraction)
+     - -2.402 (global route)
+     - -0.097 (ECO's extraction)
+     - 0
+     - no violation (detailed route and the ECO's route)
+     - 1,558,644 (global route)
+     - ``run32.rst``

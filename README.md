@@ -2,7 +2,7 @@
 
 muntin-h2dp is the HDMI 2.0 to DisplayPort 1.2 datapath of a single-chip adapter. It aligns, deskews, decodes and descrambles the three TMDS channels of an HDMI receive PHY (eight characters per channel per 75 MHz receive clock), carries pixels, audio samples and InfoFrames through eight two-port SRAMs into the 135 MHz link clock, and drives four DisplayPort SST lanes (sixteen 8b/10b symbols per clock) with MSA, SDPs and transfer units sized from the measured Mvid. It is hardened on IHP SG13G2 with OpenROAD-flow-scripts.
 
-**Status: release 1.1 is signed off on the RTL of issue 27 (run 28); release 1.0 was the RTL of issue 22.** Release 1.1 (`v1.1`, `abdc79f`) is run 28's block of RTL `48fd347`: `signoff run signoff/h2dp.toml --release` on it, from a fresh clone with the lock compared, gave SIGNOFF PASS with 31 checks passing and frozen, levels and faults not applicable (`runs/run28/release_summary.txt`). Issue 27 changed the RTL (`48fd347`): HDMI 2.0 descrambling of the whole stream, drains that wait for the FIFO's write side after a flush, and the Maud remainder carried into a new CTS below it. Its function checks pass: the bench (16 of 16 items, 12 runs), coverage (98.96% of lines, 97.88% of branches), mutants (26 of 30 caught and 1 proved equivalent, 19 of 20 in control), the 12 broken copies of `make test-bench-checks`, both reset-race unit tests and `make ci`. Release 1.0 (`v1.0`, `f37d96e`, run 21's block of RTL `c3b1993`) stays tagged; it does not contain these mends.
+**Status: no block signs off under the current flow.** Release 1.1 (`v1.1`, `abdc79f`, run 28's block of RTL `48fd347`) read SIGNOFF PASS when it was released, but its GDS breaks the kit's antenna rule at `u_video_fifo/g_bank[4].u_sram/u_macro/B_ADDR[5]` (245 on Metal4 against 200, a figure reported for a clean rebuild of `5c90f14` and not measured here), and the current flow's `make signoff` runs the GDS antenna check that finds it. The last finished layout of the current flow is run 30's (`98af343`): its GDS passes the antenna check, but it has no ECO and reads SIGNOFF FAIL (slack -2.314 ns, electrical, rebuilt). Run 32 (`c892bfb`) is the latest run: its ECO now routes clean in 63 minutes but its pass was rejected on hold (-0.097 ns), with setup at -0.298 ns. Release 1.0 (`v1.0`, `f37d96e`) stays tagged. Its function checks pass: the bench (16 of 16 items, 12 runs), coverage (98.96% of lines, 97.88% of branches), mutants (26 of 30 caught and 1 proved equivalent, 19 of 20 in control), the 12 broken copies of `make test-bench-checks`, both reset-race unit tests and `make ci`.
 
 **Release 1.1's GDS breaks the kit's antenna rule.** Counted with the metal and gates inside the SRAMs, which sign-off's antenna check does not see (it reads the SRAM's abstract, which holds only its LEF), a clean rebuild of `5c90f14` breaks it on one SRAM read address, `u_video_fifo/g_bank[4].u_sram/u_macro/B_ADDR[5]` (245 on Metal4 against 200, a figure reported for that rebuild, whose GDS is not kept here, so the project has not measured it); release 1.0's layout has the same unprotected SRAM pins and has not been measured. From `9559250` the flow puts an antenna diode beside every SRAM input and every gate that an SRAM output drives, and `make signoff` runs the project's GDS antenna check (`make antenna-gds`). No block with the diodes is signed off (Open items). Run 30 (`runs/run30.rst`) is the only final GDS of that flow: run 29's detailed route without an ECO, since both tries of its ECO stopped in global routing. On it the GDS check finds no marker at any SRAM pin or SRAM-driven gate and two gate shapes of `u_timing_crossing/held[28]` at 200.3, within the 220 that may stand under the check's deck, and sign-off's antenna, drc, lvs and routing checks pass; sign-off fails on slack (-2.314 ns setup, -0.037 ns hold), electrical and rebuilt, which the ECO is there to mend. Run 31 (`runs/run31.rst`) ran the ECO's first pass on the same detailed route with a full detailed route of the whole block: its global route passed, but its detailed route stood at 224 violations after 12 iterations (about 2 h 15 min; the route stage routes the same placement clean in 36 minutes) and was stopped so that the session could land.
 
@@ -28,7 +28,7 @@ Release 1.1: run 28, the current RTL (issue 27), ECO and sign-off on `432a781` (
 | Utilization | 52% | 53.7% after placement, 58.6% final (80,164 cells, 1,546,801 um2 of standard cells) | within 1.7 points |
 | Power, IR drop | workload; 3% per rail | 84.8 mW at the typical corner (release 1.0: 71.4 mW); 0.158% on VSS, 0.152% on VDD | met |
 | Floorplan (project check) | only the plan's content in the SRAM channels | 37 other cells in the channels, listed; every other item passes | open |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` on `abdc79f`: 31 checks pass (lock, rebuilt and record among them), frozen, levels and faults not applicable. Run 28's own sign-off, before its views were committed, read SIGNOFF FAIL on rebuilt alone | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` on `abdc79f` when released, but the block's GDS breaks the antenna rule (245 on Metal4 at `B_ADDR[5]`), so it does not sign off under the current flow; the current flow's last finished layout, run 30, reads SIGNOFF FAIL (slack -2.314 ns, electrical, rebuilt) | not met |
 
 The table that follows is release 1.0's, the layout of RTL `c3b1993` (issue 22). Figures come from run 21 (record `runs/run21.rst`), the ECO stage and sign-off of run 20's routed block, unless a row names another run; stage figures up to detailed routing are run 20's (`runs/run20.rst`). Sign-off figures come from the `signoff run` inside run 21, which also wrote `runs/signoff.csv`. The flow bring-up rows come from `make layer-rc`, `make slack-correlation` and `make margin-table` run on run 21's databases after its sign-off.
 
